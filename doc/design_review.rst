@@ -156,3 +156,105 @@ Second reading
      - serious
      - The ingress source must be reset with the block; the interface specification states it.
      - bench ``resets`` (a reset at each beat position)
+
+Review of the changed plan
+--------------------------
+
+The specification that carries these fixes was reviewed again in the same way, from
+the requirements and the two specifications alone. The table keeps each finding and
+what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A bank's oldest entry hits its open row in the waiting direction while the current direction's only candidate needs another row. If the precharge rule follows the oldest entry of both windows, neither issues until refresh closes the row; if it follows the current direction, a batch of row hits can starve an old entry.
+     - serious
+     - The precharge and open-row rules follow the current direction's window. A direction is issuable only when a command is legal now under every timer and row rule. An entry that has been its window's oldest for 256 cycles is served ahead of row hits and forces a change of direction.
+     - scheduler unit bench (directed cases for both directions, starvation and direction age)
+   * - C2
+     - ODT tied to the DFI data cycles stays high for a READ that tWTR allows once ``TPHY_WRLAT`` is 7 or more.
+     - serious
+     - ODT is 1 for the write command's cycle and the three after it, which covers the burst at the DRAM whatever ``TPHY_WRLAT`` is.
+     - the DRAM model's ODT check in every bench run
+   * - C3
+     - ``reg_rst_n`` asserted asynchronously on the core side can clear the handshake in the setup window of a register write, leaving some bits of ``QUEUE_LIMIT`` old and some new, past the range checks.
+     - serious
+     - ``reg_rst_n`` reaches the core side through a synchronizer on both edges, and the held access fields have no reset.
+     - bench ``resets`` (register reset in each cycle of a transfer)
+   * - C4
+     - A read burst that arrives after a core reset, with no read outstanding, would be paired with the next read and misroute every later cell.
+     - serious
+     - Read data with no read outstanding is ignored, and the PHY must be reset or initialized again with the block.
+     - bench ``resets``
+   * - C5
+     - An oversize packet that is never committed would hold its staging slots for good.
+     - serious
+     - Already handled: its slots are given back at once. The interface specification now says so, and that a packet dropped for a full VOQ is never staged.
+     - bench ``ecc`` (oversize packet), ingress unit bench
+   * - C6
+     - The stream output budget seems to leave no room for 2.3 ns of clock insertion.
+     - serious
+     - No change: port budgets count from the mean clock arrival at the registers, so the insertion delay does not enter them. The budget table now says so.
+     - sign-off timing after the clock tree
+   * - C7
+     - The interface counted a VOQ's cells from a packet's last beat and the design from the write walker, so the drop rule could not be checked exactly.
+     - serious
+     - Occupancy is defined once, as the design counts it, and the interface gives the band that the ports can show: always admitted at or below ``QUEUE_LIMIT - 288`` cells in flight, always dropped above ``QUEUE_LIMIT + 1``.
+     - bench ``queue_limit``
+   * - C8
+     - A single beat with ``s_axis_tkeep`` 0 gives a packet of 0 bytes, whose header is invalid and flushes its VOQ.
+     - serious
+     - A last beat with no keep bit set counts as 16 bytes.
+     - bench ``registers`` and ``skewed`` (tkeep patterns)
+   * - C9
+     - Two-bit ECC counts cannot hold four corrected beats of one word.
+     - minor
+     - The counts are three bits.
+     - bench ``ecc``
+   * - C10
+     - The two specifications named different pins as the clock gates' test enable.
+     - minor
+     - ``scan_en`` opens the clock gates; ``test_mode`` only bypasses the reset synchronizers.
+     - sign-off shift mode
+   * - C11
+     - The insertion delay stages add up to 2.15 ns, not 2.3, and the west edge has 117 pins, not 120.
+     - minor
+     - Both figures corrected.
+     -
+   * - C12
+     - The throughput budget counted the data bus only, while nearly every cell misses its row and needs three commands at one a cycle.
+     - minor
+     - The budget now counts the command bus: 6 of every 8 command cycles, a ceiling of about 2.67 cells per 8 cycles, and refresh at about 2.5%.
+     - bench ``workload``
+   * - C13
+     - No PHY read latency bound and no size for the outstanding-read FIFO.
+     - minor
+     - The PHY returns the first word within 21 cycles of the first ``dfi_rddata_en`` cycle, which the 16-entry FIFO covers; the header round trip is in the budget table.
+     - bench runs with the DRAM model's latency bounds
+   * - C14
+     - SRAM clocks 0.3 ns early against a 0.6 ns skew figure could put 0.9 ns between a port register and a macro.
+     - minor
+     - Register arrivals are held within 0.15 ns of their mean, so skew over every register and SRAM clock pin stays within 0.6 ns.
+     - the project's clock script (not yet run)
+   * - C15
+     - ``T_REFI`` of 0 makes refresh always due; range checks on bits above a field and the load time of ``CREDIT`` were not stated; the tRTP reference was missing.
+     - minor
+     - ``T_REFI`` below 100 is refused, checks apply to the whole write value, ``CREDIT`` loads at reset and at enable, and the BL8 rule ``2 + max(T_RTP, 2)`` is stated.
+     - bench ``registers``; the DRAM model's tRTP check
+   * - C16
+     - Some outcomes were tied to internal cycles that the ports cannot show.
+     - minor
+     - The register read, ``QUEUE_LIMIT`` and flush outcomes are now stated in windows that the ports show.
+     - bench ``registers``, ``queue_limit``, ``ecc``
+   * - C17
+     - Whether a header half or an unused beat sets ``m_axis_tuser`` was not stated.
+     - minor
+     - Any uncorrectable beat of the packet's cells but the two header halves sets it, unused beats of the last cell included.
+     - bench ``ecc``

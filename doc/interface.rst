@@ -370,6 +370,11 @@ whole packets in round robin order of output among those complete in the reorder
 buffer. Once ``m_axis_tvalid`` is 1 it stays 1 with the same beat until ``m_axis_tready``
 is 1.
 
+An output that waits only for a credit, with the bank of its next cell idle, that
+bank's row open and no turnaround pending on the data bus, puts the READ of that cell
+on the DFI at most 10 cycles after the credit pulse. Four cycles register the pulse,
+count it and register the request, and the request reaches the DFI in six.
+
 The switching core returns one credit for each cell that it has received and freed,
 ``ceil((n + 16) / 64)`` for a packet of ``n`` bytes. Each output starts with
 ``CREDIT_INIT`` credits, at least 32 (one largest packet). A cell is requested from

@@ -258,13 +258,16 @@ error, verdict, and the header's length and source).
 Queue manager state
 -------------------
 
-Each VOQ has four 19-bit pointers (18 bits of slot and a wrap bit): ``tail`` (next slot
-to assign), ``readable`` (end of the readable packets), ``head`` (next slot to request)
-and ``released`` (oldest slot not yet released), and a flush count. Its occupancy is
-``tail - released``. The write walker takes one committed packet at a time and pushes
-one descriptor a cycle, bank ``tail % 8``, address ``{q, tail[17:3]}``, staging slot
-``commit_slot + i``. ``retire`` adds the packet's cells to ``readable``. A release adds one
-to ``released``; a discarded header's release adds one plus the flush count.
+Each VOQ has three 19-bit pointers (18 bits of slot and a wrap bit), ``tail`` (next
+slot to assign), ``readable`` (end of the readable packets) and ``head`` (next slot to
+request), and an occupancy count of the cells that hold slots. The write walker takes
+one committed packet at a time and pushes one descriptor a cycle, bank ``tail % 8``,
+address ``{q, tail[17:3]}``, staging slot ``commit_slot + i``; it adds the packet's cells
+to the occupancy when it loads the packet. ``retire`` adds the packet's cells to
+``readable``. A release takes one from the occupancy. A flushed VOQ takes no grant
+until its discarded header has been released, so its ``head`` still marks the flush
+frontier, and that release sets the occupancy to ``tail - head``. ``queue_room[q]`` is
+the registered compare of the occupancy with ``QUEUE_LIMIT - 288``.
 
 Each output has a read requester with the states idle, header wait and body. In idle
 it grants the next VOQ in round robin order, after the last one granted, that has
@@ -272,8 +275,8 @@ it grants the next VOQ in round robin order, after the last one granted, that ha
 reorder slot. It requests ``head`` with the header flag and waits. On ``header_valid``
 for its slot, if the header is good and ``header_cells <= readable - head``, it requests
 the other ``header_cells - 1`` cells, each with a credit and a reorder slot, and returns
-to idle. Otherwise it sets the VOQ's flush count to ``readable - head - 1``, moves
-``head`` to ``readable`` and returns to idle. Either way it sends the verdict. One read descriptor
+to idle. Otherwise it moves ``head`` to ``readable``, blocks the VOQ until the header's
+release, and returns to idle. Either way it sends the verdict. One read descriptor
 is pushed a cycle, from the requesters in round robin order, and it waits a cycle
 when the write walker pushes to the same bank.
 
@@ -285,25 +288,42 @@ Batch scheduler
 ---------------
 
 Each bank has a write window and a read window of ``WINDOW_DEPTH`` entries in flops,
-each with its descriptor and its age. The pending table of a bank is one 256x32 SRAM,
-words 0 to 127 a write FIFO and 128 to 255 a read FIFO, pushed through port A and
-read through port B to refill the windows. A descriptor bypasses an empty FIFO into
-its window.
+kept in arrival order. The pending table of a bank is one 256x32 SRAM, words 0 to 127
+a write FIFO and 128 to 255 a read FIFO, pushed through port A and read through port B
+to refill the windows. A descriptor bypasses an empty FIFO into its window.
 
 Command selection is the critical loop. Each window registers its candidate every
-cycle: the oldest entry whose row is open, else the oldest entry, with the activate or
-precharge that it needs. In one cycle the selector takes the registered candidates of
-the 16 windows, the bank timers, the batch direction and refresh, chooses one
-command, and updates the chosen entry, the ages and the bank's open-row state. A bank
-that issued in this cycle is masked in the next, because its registered candidate is
-stale. Rows stay open after a column command (open-page policy). A bank's row is
-precharged when the oldest entry of its windows needs another row, and before
+cycle: the oldest entry whose row is open, else the oldest entry, with the ACTIVATE or
+PRECHARGE that it needs. Each window also counts the cycles for which its oldest entry
+has been the oldest. After 256 cycles that entry is old, and it is the candidate even
+when younger entries hit the open row. In one cycle the selector takes the registered
+candidates of the 16 windows, the bank timers, the batch direction and refresh,
+chooses one command, and updates the chosen entry and the bank's open-row state. A
+bank that issued in this cycle is masked in the next, because its registered
+candidate is stale. Column commands go before row commands, and each kind takes the
+banks in round robin order.
+
+Rows stay open after a column command (open-page policy). The row rules follow the
+batch direction. A bank's row is precharged when the candidate of its window in the
+current direction needs another row, and a closed bank is activated for that
+candidate. A bank whose window in the current direction is empty prepares the
+candidate of its other window in the same way. The rows are also closed before
 refresh.
 
-The batch direction changes when the current direction has no issuable candidate and
-the other has one, or when the current batch has issued 16 column commands while the
-other direction waits. Refresh, once due, stops selection until the banks are closed
-and REFRESH has issued.
+A command is legal in a cycle when the bank timers, tRRD, tFAW, the data bus spacing
+and the row rules all allow it in that cycle. The batch direction changes at the end
+of a cycle in which one of these holds:
+
+* the current direction has no entry and the other direction has one;
+* the current batch has issued 16 column commands and the other direction has an entry;
+* a window of the other direction has an old entry and no window of the current direction has one;
+* the current direction has no legal command, the other direction has a legal column command, and no window of the current direction has an old entry.
+
+In the last rule the current direction's own data bus spacing is not counted, because
+a turnaround sets it and it would otherwise turn the direction straight back. An entry therefore waits at most 256 cycles as the oldest entry of its
+window before it takes priority over row hits, and its direction is then taken as
+soon as the current direction holds no old entry. Refresh, once due, stops selection
+until the banks are closed and REFRESH has issued.
 
 .. list-table:: Read request path with the bank idle and the row open
    :header-rows: 1
