@@ -8,12 +8,25 @@ FLOW_PIN ?= taskset -c 0-$(shell expr $(FLOW_THREADS) - 1)
 SYNTH_DIR = $(FLOW_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/pbc.v
 SYNTH_FILE_LIST ?=
+# top-level parameters for a sizing run, for example WINDOW_DEPTH=12; empty takes the RTL's
+SYNTH_PARAMETERS ?=
+export SYNTH_PARAMETERS
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(wildcard rtl/*.sv) $(wildcard design.json) $(SYNTH_FILE_LIST)
+# The parameters are kept in a file that changes only with them, so that a new value synthesizes again.
+SYNTH_PARAMETER_FILE = $(SYNTH_DIR)/parameters.txt
+$(SYNTH_PARAMETER_FILE): FORCE
+	mkdir -p $(SYNTH_DIR)
+	echo '$(SYNTH_PARAMETERS)' | cmp -s - $@ || echo '$(SYNTH_PARAMETERS)' > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(wildcard rtl/*.sv) $(wildcard design.json) $(SYNTH_FILE_LIST) \
+    $(SYNTH_PARAMETER_FILE)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(FLOW_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
+
+.PHONY: FORCE
+FORCE:
 
 # ORFS on laypnr, starting from the netlist above
 # make gets -o on the copied netlist and SDC, so that it never runs its own synthesis; a new copy removes the

@@ -46,8 +46,15 @@ read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 set_dont_use {sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-# design
-read_rtl -top pbc {*}$sources
+# design, with top-level parameters from SYNTH_PARAMETERS (NAME=VALUE words)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+puts "synthesis: parameters [expr {[llength $parameters] ? [string trim $::env(SYNTH_PARAMETERS)] : {as in the RTL}}]"
+read_rtl -top pbc {*}$parameters {*}$sources
 set_keep_hierarchy -all -across
 set_thread_count 8
 
