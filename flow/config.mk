@@ -41,3 +41,6 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # placement
 export PLACE_DENSITY = 0.70
+
+# Before the repairs, the placement is legalized and the reset nets get balanced buffer trees.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
