@@ -1,6 +1,6 @@
 // Packet buffer controller
 module pbc #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 11
 ) (
   // clocks and resets
   input  logic          core_clk,
