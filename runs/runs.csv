@@ -1,0 +1,10 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+synthesis_depth_10,2026-12-23 09:45,synthesis,n/a,n/a,n/a,n/a,n/a,1672836,97465
+synthesis_depth_11,2026-12-23 09:45,synthesis,n/a,n/a,n/a,n/a,n/a,1716331,100090
+synthesis_depth_12,2026-12-23 09:46,synthesis,n/a,n/a,n/a,n/a,n/a,1766298,103645
+synthesis_depth_13,2026-12-23 09:46,synthesis,n/a,n/a,n/a,n/a,n/a,1812568,106521
+synthesis_depth_14,2026-12-23 09:46,synthesis,n/a,n/a,n/a,n/a,n/a,1857273,109055
+synthesis_depth_16,2026-12-23 09:46,synthesis,n/a,n/a,n/a,n/a,n/a,1948631,114499
+placement_depth_16,2026-12-23 09:36,placement,-1.199,-66.610,-0.623,n/a,n/a,n/a,114633
+placement_depth_11_first_tree,2026-12-23 10:03,placement,-3.574,-16.240,-0.623,0.0989,n/a,2281314,100090
+placement_depth_11,2026-12-23 12:15,placement,0.147,0.000,-0.626,0.0989,n/a,2275105,100090
