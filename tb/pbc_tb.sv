@@ -1568,6 +1568,16 @@ module pbc_tb;
       expect_register(ADDRESS_DROP_FULL + 10'(i), 32'd0, "counter after a write");
     end
     check_idle("registers");
+
+    // register access with the reset synchronizers bypassed
+    progress("test mode reset bypass");
+    test_mode = 1'b1;
+    wait_cycles(4);
+    expect_taken(ADDRESS_QUEUE_LIMIT, 32'd200000, "QUEUE_LIMIT with test_mode set");
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL with test_mode set");
+    test_mode = 1'b0;
+    wait_cycles(4);
+    expect_register(ADDRESS_QUEUE_LIMIT, 32'd200000, "QUEUE_LIMIT after test_mode");
   endtask
 
   // resets of each domain, alone and together
@@ -1897,6 +1907,24 @@ module pbc_tb;
     if (model.uncorrectable_packets != 2) begin
       fail($sformatf("%0d packets left with an uncorrectable data beat, expected 2", model.uncorrectable_packets));
     end
+
+    // a single-bit error at every bit of every decoder lane
+    // Beats 4 to 7 of a cell hold data in every cell, and beat 4 + lane reaches decoder lane.
+    progress("every correctable bit position");
+    q = queue_of(1, 6);
+    for (int p = 0; p < 9; p++) begin
+      slot = next_slot(q);
+      packet = make_packet(1, 6, 2032);
+      for (int c = 0; c < 32; c++) begin
+        inject_cell(q, slot + c, 4 + (32 * p + c) / 72, bit_mask((32 * p + c) % 72, -1));
+        expected_corrected++;
+      end
+      ingress_queue.push_back(packet);
+      wait_received(5000);
+    end
+    wait_output_idle(6, 20000, "every correctable bit position");
+    wait_drain(20000, "every correctable bit position");
+    expect_register(ADDRESS_ECC_CORRECTED, 32'(expected_corrected), "ECC_CORRECTED after every bit position");
 
     // both header halves uncorrectable: the VOQ's readable cells are discarded
     progress("both header halves uncorrectable");
