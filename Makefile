@@ -17,7 +17,7 @@ model:
 
 # testbench, mutants and coverage through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed layout
 early: flow-placed-def
