@@ -883,7 +883,8 @@ module pbc_dram_model (
     count_refresh++;
     due = (clock - refresh_base) / t_refi;
     refresh_credit++;
-    if (refresh_credit > due + POSTPONED_REFRESHES) begin
+    if (refresh_credit > due + POSTPONED_REFRESHES + 1) begin
+      violation("refresh rate", $sformatf("more than %0d refreshes pulled in at T_REFI %0d", POSTPONED_REFRESHES, t_refi));
       refresh_credit = due + POSTPONED_REFRESHES;
     end
   endtask
