@@ -59,6 +59,8 @@ The report's survivors in all modules::
     survivor 29: rtl/pbc_window.sv:68: bank_row bit stuck at 0 in the row-hit compare
     survivor 30: rtl/pbc_read_requester.sv:185: 'source == 3'(s)' stuck at 0 in the flush block
 
-Survivors 8, 28 and 29 change only when a command issues, not what it does, so
-only a timing-sensitive directed test can show them; they stay listed in the
-pending file until such tests exist.
+Survivors 8 and 28 change only when a command issues, not what it does, so only a
+timing-sensitive directed test can show them. Survivor 29 confuses rows that differ
+in bit 2, that is VOQ slots 4,096 apart, which the short runs never reach in one
+VOQ. Survivor 30 needs a VOQ to be granted again while its flushed header still
+waits for its release. All stay listed in the pending file until such tests exist.
