@@ -46,10 +46,12 @@ An earlier run of the same checks at depth 16 caught 24 of 30. Its survivors in 
 SEC-DED decoder (a correction bit of one lane stuck at 0) and in the test-mode
 reset bypass led to two new checks: the ``ecc`` run now injects a single-bit error
 at every bit of every decoder lane, and the ``registers`` run accesses registers with
-``test_mode`` set. Both mutants are caught in this run. A refresh owed count that
-never falls survived because the DRAM model capped refreshes pulled in ahead of
-time without a report; the model now flags more than eight, which takes effect
-from commit ``597e6ca`` and was not yet part of this run.
+``test_mode`` set. Both mutants are caught in this run. A refresh owed count that never falls survived too. The DRAM model capped
+refreshes pulled in ahead of time without a report, so it now flags more than
+eight (commit ``597e6ca``). A second clean-checkout run at commit ``d39557b`` gave
+the same 25 of 30 with the same survivors, so that check does not reach this
+mutant: the scheduler still spaces its refreshes by ``T_REFI`` and the owed count
+only decides when one is due.
 
 The report's survivors in all modules::
 
