@@ -209,7 +209,9 @@ What it leaves out
 Results
 -------
 
-Rumur v2025.02.02-1, 4 threads, C built with ``cc -O2 -mcx16``.
+Rumur v2025.02.02-1, 4 threads, C built with ``cc -O2 -mcx16``. The default
+set takes about 8.5 minutes. A failing run stops at its first counterexample,
+and the states it visited before then vary from run to run with the threads.
 
 .. list-table::
    :header-rows: 1
@@ -221,19 +223,19 @@ Rumur v2025.02.02-1, 4 threads, C built with ``cc -O2 -mcx16``.
    * - ``messages_one_output``
      - pass
      - 4,106,457
-     - 115
+     - 104
    * - ``messages_two_outputs``
      - pass
      - 2,160,640
      - 84
    * - ``messages_flush_count``
      - fails: VOQ slot released out of queue order
-     - 14,814
-     - 0
+     - about 5,000 to 15,000
+     - under 1
    * - ``messages_short_margin``
      - fails: VOQ holds more than QUEUE_LIMIT cells
-     - 918
-     - 0
+     - about 1,000 to 10,000
+     - under 1
    * - ``pipeline_refresh``
      - pass
      - 548,018
@@ -241,30 +243,31 @@ Rumur v2025.02.02-1, 4 threads, C built with ``cc -O2 -mcx16``.
    * - ``pipeline_age``
      - pass
      - 1,542,306
-     - 126
+     - 122
    * - ``pipeline_short_timers``
      - pass
-     - 596,059
-     - 53
+     - 483,690
+     - 40
    * - ``pipeline_no_mask``
      - fails: ACTIVATE to an open bank
-     - 692
-     - 0
+     - about 600
+     - under 1
    * - ``pipeline_unlimited_hits`` (``--all``)
      - fails: tagged descriptor overtaken without bound
-     - 1,501,397
-     - 122
+     - 1,510,033
+     - 120
    * - ``pipeline_any_row_owner`` (``--all``)
      - fails: tagged descriptor overtaken without bound
-     - 4,870,138
-     - 372
+     - 4,918,276
+     - 373
    * - ``pipeline_bus_timer_switch`` (``--all``)
      - fails: tagged descriptor overtaken without bound
-     - 2,440,921
-     - 198
+     - 2,351,505
+     - 185
 
-The three ``--all`` variants ran side by side with 12 threads in all, so their
-times are longer than a run alone.
+``pipeline_any_row_owner`` runs past five minutes, so ``--all`` allows each of
+its runs 600 s. It is a variant that shows why a rule is needed, not a check of
+the design, and stays out of the default set.
 
 Decisions
 ---------

@@ -22,6 +22,11 @@ failures=0
 command -v rumur > /dev/null || { echo "FAIL: rumur not found (apt-get install rumur)"; exit 1; }
 echo "$(rumur --version), ${threads} threads, ${time_limit} s a run, output in ${build_dir}"
 
+# first error that the verifier reports
+error_of() {
+  grep -A2 'error trace for' "$1" | grep -v '^\s*$' | tail -1 | sed 's/^\s*//'
+}
+
 # run NAME MODEL DEADLOCK EXPECT [CONSTANT=VALUE ...]
 # EXPECT is "pass" or the text of the assertion that must fail.
 run() {
@@ -50,7 +55,7 @@ run() {
   timeout "${time_limit}" "${build_dir}/${name}" > "${log}" 2>&1 || status=$?
   local elapsed=$((SECONDS - start))
   local explored
-  explored="$(grep -E '^\s+[0-9]+ states, [0-9]+ rules fired' "${log}" | tail -1 | sed 's/^\s*//')"
+  explored="$(grep -E '^\s+[0-9]+ states, [0-9]+ rules fired' "${log}" | tail -1 | sed 's/^\s*//; s/\.$//')"
 
   if [ "${status}" -eq 124 ]; then
     echo "FAIL ${name}: over ${time_limit} s"
@@ -59,11 +64,11 @@ run() {
     if [ "${status}" -eq 0 ] && grep -q 'No error found' "${log}"; then
       echo "pass ${name}: ${explored}, ${elapsed} s"
     else
-      echo "FAIL ${name}: $(grep -A1 'error trace for' "${log}" | tail -1 | sed 's/^\s*//')"
+      echo "FAIL ${name}: $(error_of "${log}")"
       failures=$((failures + 1))
     fi
   else
-    if grep -A3 'error trace for' "${log}" | grep -qF "${expect}"; then
+    if error_of "${log}" | grep -qF "${expect}"; then
       echo "pass ${name}: fails as expected with \"${expect}\" after ${explored}, ${elapsed} s"
     else
       echo "FAIL ${name}: expected the assertion \"${expect}\""
