@@ -408,6 +408,8 @@ Cases where requests meet
      - Slot 262,143 is followed by slot 0 of the same VOQ. The occupancy rule keeps the newest cell from reaching the oldest.
    * - Two outputs on one bank
      - The order between them is free. Commands of one bank keep DDR2 timing, and each output's data is restored to request order in its reorder slots.
+   * - Two reads, or two writes, of one bank for two rows
+     - The order is free within a bound. An access to the open row may pass an older access of the same bank and direction for another row. Once an access has been the oldest waiting access of its bank and direction for 256 cycles, no younger access of that bank and direction is issued before it.
    * - A write and a read for one bank's pending table in one cycle
      - The write descriptor is pushed and the read is held for one cycle. The order between them in DRAM is free.
    * - Refresh against a batch
@@ -434,6 +436,9 @@ discarded unread, and ``HEADER_FLUSH`` counts the event. Seen from the ports, ev
 packet of that VOQ that had fully arrived before the header's packet was requested
 and is not yet delivered is lost, and packets that complete after the flush are
 served normally. Packets completing while the header is in flight may go either way.
+The VOQ is requested again only after the discarded header has drained, that is after
+every packet that its output requested before the header has left on the egress
+stream.
 
 Register port
 -------------

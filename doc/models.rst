@@ -296,13 +296,36 @@ and the specification should state it.
   timers. A new batch always waits for the turnaround, and counting it would
   hand the bus straight back to any row command of the other direction.
 * The batch counts column commands only while the other direction has a
-  candidate, as the specification says.
+  candidate.
 * Every timer counts from the cycle of selection. The bus keeps two timers, tCCD
   for the next command of the same direction and the turnaround for the other.
 * The bank mask is needed only when a bank timer can expire in the next cycle,
   that is when ``T_RCD`` or ``T_RP`` is 2 DRAM clocks or less. With the reset
   values every timer covers the stale cycle by itself. The mask stays, because
   the registers allow such values.
+
+The RTL takes other choices in the points below, and the specification states
+what the RTL does. The pipeline model has not been run with the RTL's selection
+rules, so no model checks the RTL's bound on waiting, which rests on the age
+rule.
+
+* ``head`` moves on when the header request is pushed, not at the verdict, and
+  the check compares ``header_cells`` with ``readable`` less the header's slot,
+  which is the same check. No flush count is kept, because the release of the
+  discarded header sets the occupancy to ``tail - head``.
+* There is no hit limit. A window's oldest entry is old after 256 cycles as the
+  oldest, and from then on it is the window's only candidate and turns the
+  batch direction to its own once the current direction holds no old entry.
+  Without the age rule this is ``pipeline_unlimited_hits``.
+* The window of the batch direction decides a bank's row, with no age order
+  between a bank's two windows. Without the age rule this is
+  ``pipeline_any_row_owner``.
+* The selector also takes the row commands of the other direction for a bank
+  whose window in the batch direction is empty.
+* The batch counts every column command since the last change of direction.
+* The direction change leaves out only the current direction's data bus timer.
+  The other direction needs a column command that is legal now, its turnaround
+  included, and its row commands do not count.
 
 Counterexamples and tests
 -------------------------
@@ -379,16 +402,18 @@ descriptor be passed by 24 column commands or more:
   turnaround, the old direction has a precharge or activate ready, and the
   direction flips back before the waiting write can issue.
 
-Tests, each measured on the DFI against the hit limit that the specification
+Tests, each measured on the DFI against the age bound that the specification
 sets:
 
 * one VOQ writes cells without pause to one bank and row while another VOQ's
-  single write to another row of that bank waits. Expect: the waiting write is
-  issued after at most ``HIT_LIMIT`` column commands to the open row;
+  single write to another row of that bank waits. Expect: once the waiting
+  write is the oldest write of its bank, at most 128 column commands to the
+  open row pass it;
 * a write to row Y and a younger read to row X on one bank with row X open,
-  other banks busy with reads. Expect: the bank's next ACTIVATE is for row Y;
+  other banks busy with reads. Expect: the bank's first ACTIVATE after the write
+  has been the oldest write of its bank for 256 cycles is for row Y;
 * a read batch that ends with a precharge pending in the read windows and one
-  write waiting. Expect: the write issues before the next read command.
+  write waiting. Expect: the write issues before the next READ.
 
 Read and write of one VOQ slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

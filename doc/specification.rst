@@ -264,21 +264,30 @@ request), and an occupancy count of the cells that hold slots. The write walker 
 one committed packet at a time and pushes one descriptor a cycle, bank ``tail % 8``,
 address ``{q, tail[17:3]}``, staging slot ``commit_slot + i``; it adds the packet's cells
 to the occupancy when it loads the packet. ``retire`` adds the packet's cells to
-``readable``. A release takes one from the occupancy. A flushed VOQ takes no grant
-until its discarded header has been released, so its ``head`` still marks the flush
-frontier, and that release sets the occupancy to ``tail - head``. ``queue_room[q]`` is
-the registered compare of the occupancy with ``QUEUE_LIMIT - 288``.
+``readable``. A release takes one from the occupancy. Each VOQ also has a
+flush-pending bit, set by a flush verdict and cleared by the release of the discarded
+header. A flushed VOQ takes no grant while the bit is set, so its ``head`` still marks
+the flush frontier when the discarded header is released, and that release sets the
+occupancy to ``tail - head``. No count of the cells to flush is kept, and none could
+stand for the bit. When the flushed header is its VOQ's only readable cell, there is
+nothing to flush, yet the header still holds its reorder slot, and a grant in that
+time would let the header's release free the slots of later cells out of queue order.
+``queue_room[q]`` is the registered compare of the occupancy with ``QUEUE_LIMIT - 288``.
 
 Each output has a read requester with the states idle, header wait and body. In idle
 it grants the next VOQ in round robin order, after the last one granted, that has
 ``head != readable`` and no flush pending, once the output has a credit and a free
-reorder slot. It requests ``head`` with the header flag and waits. On ``header_valid``
-for its slot, if the header is good and ``header_cells <= readable - head``, it requests
-the other ``header_cells - 1`` cells, each with a credit and a reorder slot, and returns
-to idle. Otherwise it moves ``head`` to ``readable``, blocks the VOQ until the header's
-release, and returns to idle. Either way it sends the verdict. One read descriptor
-is pushed a cycle, from the requesters in round robin order, and it waits a cycle
-when the write walker pushes to the same bank.
+reorder slot. It requests ``head`` with the header flag and waits. ``head`` moves on by
+one as each request of the VOQ, the header's included, is pushed to the scheduler, and
+not when cells drain. On ``header_valid`` for its slot, if the header is good and
+``header_cells`` is at most ``readable`` less the header's slot, a count that includes
+the header cell, it requests the other ``header_cells - 1`` cells, each with a credit
+and a reorder slot, and returns to idle. Otherwise it moves ``head`` to ``readable``,
+blocks the VOQ until the header's release, and returns to idle. Either way it sends
+the verdict. The compare uses ``readable`` as it was one cycle earlier, which is
+enough because a header is requested only once its whole packet is readable. One read
+descriptor is pushed a cycle, from the requesters in round robin order, and it waits a
+cycle when the write walker pushes to the same bank.
 
 Each output's credits start at ``CREDIT_INIT``, fall by one for each request, and rise
 by one for each ``credit`` pulse and each discarded release. Reorder slots of output
@@ -296,12 +305,14 @@ Command selection is the critical loop. Each window registers its candidate ever
 cycle: the oldest entry whose row is open, else the oldest entry, with the ACTIVATE or
 PRECHARGE that it needs. Each window also counts the cycles for which its oldest entry
 has been the oldest. After 256 cycles that entry is old, and it is the candidate even
-when younger entries hit the open row. In one cycle the selector takes the registered
-candidates of the 16 windows, the bank timers, the batch direction and refresh,
-chooses one command, and updates the chosen entry and the bank's open-row state. A
-bank that issued in this cycle is masked in the next, because its registered
-candidate is stale. Column commands go before row commands, and each kind takes the
-banks in round robin order.
+when younger entries hit the open row. The window keeps no count of row hits. Column
+commands of one direction are at least two cycles apart, so at most 128 row hits of
+its window pass an entry while it is the oldest, and none once it is old. In one cycle
+the selector takes the registered candidates of the 16 windows, the bank timers, the
+batch direction and refresh, chooses one command, and updates the chosen entry and the
+bank's open-row state. A bank that issued in this cycle is masked in the next, because
+its registered candidate is stale. Column commands go before row commands, and each
+kind takes the banks in round robin order.
 
 Rows stay open after a column command (open-page policy). The row rules follow the
 batch direction. A bank's row is precharged when the candidate of its window in the
@@ -310,20 +321,32 @@ candidate. A bank whose window in the current direction is empty prepares the
 candidate of its other window in the same way. The rows are also closed before
 refresh.
 
+Only the oldest entry of a window opens a row. A younger entry waits for its row or
+takes it as a hit, and a window with an entry that hits the open row precharges it
+only once its oldest entry is old. There is no age order between a bank's two windows,
+so the window of the batch direction decides the bank's row even when the other window
+holds an older entry. The design review gives the reason (Review of the changed plan,
+C1).
+
 A command is legal in a cycle when the bank timers, tRRD, tFAW, the data bus spacing
 and the row rules all allow it in that cycle. The batch direction changes at the end
 of a cycle in which one of these holds:
 
 * the current direction has no entry and the other direction has one;
-* the current batch has issued 16 column commands and the other direction has an entry;
+* the current batch has issued 16 column commands and the other direction has an
+  entry (the batch counts every column command since the last change, whether or not
+  the other direction was waiting);
 * a window of the other direction has an old entry and no window of the current direction has one;
 * the current direction has no legal command, the other direction has a legal column command, and no window of the current direction has an old entry.
 
 In the last rule the current direction's own data bus spacing is not counted, because
-a turnaround sets it and it would otherwise turn the direction straight back. An entry therefore waits at most 256 cycles as the oldest entry of its
-window before it takes priority over row hits, and its direction is then taken as
-soon as the current direction holds no old entry. Refresh, once due, stops selection
-until the banks are closed and REFRESH has issued.
+a turnaround sets it and it would otherwise turn the direction straight back. The
+other three rules take no timer into account. After a change, the data bus spacing
+holds the first column command of the new batch until the turnaround has passed, as it
+holds any column command. An entry therefore waits at most 256 cycles as the oldest
+entry of its window before it takes priority over row hits, and its direction is then
+taken as soon as the current direction holds no old entry. Refresh, once due, stops
+selection until the banks are closed and REFRESH has issued.
 
 .. list-table:: Read request path with the bank idle and the row open
    :header-rows: 1
@@ -428,6 +451,12 @@ The kit's macros measure 685.49 x 219.77 um (512x32, 0.151 mm2) and 702.83 x 136
 (256x32, 0.096 mm2), so the 24 SRAMs take 3.18 mm2. With the plan's 1.8 mm2 of cells,
 62% utilization gives a core of 8.03 mm2, about 5,300 x 1,515 um at 3.5:1. The first
 synthesis' cell area sets the outline at RTL freeze.
+
+``pbc`` is one flat level with no hardened blocks inside it, so its timing is signed
+off flat and the check of flat timing across a hierarchy does not apply. RTL freeze is
+declared in the README and in the run records together with the synthesized cell area
+that fixes the outline, and after freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 The strip has three logic bands and four macro rows in back-to-back pairs, so that
 every macro's pin edge faces a band. The macros' NWell and Metal2 shapes run to their
