@@ -4,12 +4,14 @@ SIGNOFF_CONFIG := signoff/pbc.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all test model function early check signoff clean
+.PHONY: all test model function layout layout-checks early check signoff clean
 
 all: test
 
 # continuous integration
-test: function early check
+# The testbench checks and the layout run side by side; each takes its own share of the cores.
+test:
+	$(MAKE) --no-print-directory -j 2 function layout
 
 # protocol models (outside CI)
 model:
@@ -17,7 +19,13 @@ model:
 
 # testbench, mutants and coverage through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+
+# the flow through routing and GDS, then the checks of the layout and its netlist
+layout: flow-finish
+	$(MAKE) --no-print-directory layout-checks
+
+layout-checks: early check check-route check-route-case equivalence equivalence-case gate-sim gate-sim-case scan-flush scan-flush-case
 
 # constraints and taps on the placed layout
 early: flow-placed-def
@@ -26,8 +34,8 @@ early: flow-placed-def
 # floorplan, pin and scan targets, and the check's own failing case
 check: check-floorplan check-floorplan-case
 
-# full sign-off run (outside CI)
-signoff: flow-placed-def
+# full sign-off run and the project's own measurements (outside CI)
+signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pbc
 
 clean:
@@ -36,3 +44,7 @@ clean:
 # synthesis and layout
 include tools/flow.mk
 include flow/targets.mk
+include tools/equivalence.mk
+include tools/gate_sim.mk
+include flow/scan.mk
+include flow/check_route.mk

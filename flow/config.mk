@@ -36,11 +36,42 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # Metal1 carries the rails and pin access, TopMetal1 the supply, TopMetal2 is left to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL =
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+
 
 # placement
 export PLACE_DENSITY = 0.70
 
+# After global placement, the scan chains are stitched by location and scan_en gets its buffer tree.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
 # Before the repairs, the placement is legalized and the reset nets get balanced buffer trees.
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+
+# clock tree
+# Port budgets count from the clock's arrival at the registers, so timing repair waits until post_cts.tcl has read the
+# constraints again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+# Buffers of drive 4 and up keep the tree about two levels shallower than the smallest ones, for 0.15 ns less skew.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr root_only \
+  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16
+
+# timing repair
+# The SRAMs' inputs need about 0.1 ns of hold beyond the cells' own at the fast corner.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Decap cells next to some cells break Metal1 spacing, so only fill cells close the rows.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# constraints as the flow reads them, also after the clock tree
+export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc

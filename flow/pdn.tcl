@@ -11,17 +11,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid with the block's supply pins on TopMetal1
-# The rails and the Metal5 straps both run east-west, so each joins the TopMetal1 straps that cross it, and a rail joins
-# the Metal5 strap that lies on it. Each Metal5 strap lies
-# over a rail of its own net (VDD on odd multiples of the 3.78 um row height), or it would cut the other net's rail off.
-# A pair of 2 um straps every 52.92 um (seven pairs of rows) blocks under 10% of Metal5's tracks.
+# The rails join the TopMetal1 straps by stacked vias where they cross. The core has no Metal5 straps: joined to the
+# rails along their whole overlap, their vias walled off Metal2 to Metal4 for north-south routes every 52.92 um, and
+# set between the rails they left rows near them without vias to TopMetal1. Metal5 carries supply only over the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 52.92 -offset 17.9 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs: Metal5 straps across their Metal4 supply pins
 # VDDARRAY! starts 53.41 um from the pin edge, so the straps' 40 um pitch puts at least two pairs over it in either size.

@@ -7,6 +7,10 @@ synth = "build/flow/results/ihp-sg13g2/pbc/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/pbc/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/pbc/base/6_final.gds"
 
+# the kit's main rules; over 10,000 cells a release run leaves out the extra rules too, which take over an hour here
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

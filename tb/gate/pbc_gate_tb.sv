@@ -197,11 +197,11 @@ module pbc_gate_tb;
   endtask
 
   // control outputs, and payload while its valid is 1
-  // Commands and data change after the rising edge, so they are sampled in the middle of the cycle.
+  // Commands and data change after the rising edge, so they are sampled in the middle of the cycle. scan_out carries the
+  // last flop of each chain, which is payload outside scan shift, so it is not judged here.
   always @(negedge core_clk) begin
     if (checking) begin
       expect_known("reg_ack", reg_ack);
-      expect_known("scan_out", scan_out);
       expect_known("dfi_cs_n_p0", dfi_cs_n_p0);
       expect_known("dfi_cs_n_p1", dfi_cs_n_p1);
       expect_known("dfi_ras_n_p0", dfi_ras_n_p0);
