@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/pbc.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all test model function layout layout-checks early check signoff clean
+.PHONY: all test model function layout layout-checks early check signoff measure clean
 
 all: test
 
@@ -37,6 +37,11 @@ check: check-floorplan check-floorplan-case
 # full sign-off run and the project's own measurements (outside CI)
 signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pbc
+	$(MAKE) --no-print-directory layout-checks measure
+
+# clock, utilization, hold-buffer and IR figures that the sign-off command does not judge, and their failing cases
+measure: flow-finish
+	$(MAKE) --no-print-directory measure-clock measure-layout measure-clock-case measure-layout-case
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -48,3 +53,4 @@ include tools/equivalence.mk
 include tools/gate_sim.mk
 include flow/scan.mk
 include flow/check_route.mk
+include flow/measure.mk
