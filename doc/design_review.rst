@@ -258,3 +258,93 @@ what was done.
      - minor
      - Any uncorrectable beat of the packet's cells but the two header halves sets it, unused beats of the last cell included.
      - bench ``ecc``
+
+Review of the clock tree and power grid as built
+------------------------------------------------
+
+The clock tree and the power grid were changed as built. The tree builder's own tree
+from the west port replaces the placed trunk, the SRAMs have no clock branch of their
+own, and the core has no Metal5 straps. The changed sections of the specification
+(Floorplan, Clock tree, Power grid and Budgets) were reviewed in the same way, from
+the requirements and the specification alone, with the kit's timing models and
+technology abstract where the specification gives no figure. Rows R7, m6 to m8 and C14
+describe the plan before this change, and the rows below give how each stands now.
+Power and current figures are estimates from the stated assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - SRAM read at the slow corner, from the slowest macro with its clock only 0.01 ns early. The kit's slow 512x32 model gives 6.57 ns of access into a flop at the pin with a sharp clock and 6.66 ns at 0.35 ns of clock-pin transition, inside the budget's 6.70 ns. 8.00 - 0.24 - 0.30 - 1.05 x 6.70 leaves 0.43 ns, and the early clock adds 0.01 ns. The macro's output pins span 650 um of its edge, so its capture flops are on other leaves than its clock pin. If the two paths part where the route from the port ends, 5% OCV on about 1.3 ns of unshared clock path on each side takes 0.13 ns and leaves about 0.30 ns. The case holds, and the loss of the 0.3 ns early clock (m7) costs margin but does not break it.
+     - minor
+     - None needed. The SRAM read row of the budget should count OCV on the unshared clock path and the clock-pin transition, on which the access tables depend.
+     - setup at the slow corner on every ``*_DOUT`` capture after routing, with extracted parasitics and 5% OCV, and each macro's clock-pin transition
+   * - K2
+     - Hold at the SRAM inputs at the fast corner without the 0.3 ns early clock. The specification gives the early arrival only at the slow corner. Scaled by the insertion delays (1.00 to 1.18 ns against 1.95 to 2.35 ns), it is about 0.005 to 0.14 ns at the fast corner, and next to nothing at the macros that are 0.01 ns early. The 0.34 to 0.42 ns of hold that about 1,000 pins need is thus barely cut, and the 0.1 ns that hold repair pads to adds to it, 0.30 to 0.52 ns a pin. The kit's fast delay cells give about 0.30 ns (``sg13g2_dlygate4sd3_1``, 16.3 um2) and 0.17 ns (``sg13g2_dlygate4sd2_1``, 14.5 um2) into 20 fF, so a pin takes one or two of them, 16 to 31 um2. That is 0.9% to 1.7% of 1.8 mm2 for the SRAM inputs alone, which can leave 0.3% for every other hold repair and for B's 60 ps. The case is unproven, and the Budgets row still counts on the early clock (m8).
+     - serious
+     - Measure the share on A's routed database, with the SRAM inputs on their own line, before A's netlist freeze. If they take more than about 1.2%, give each macro's clock pins a leaf of their own, driven one level above its capture flops' leaves as m6 had it, because B keeps A's clock tree and cannot add it later. The Budgets row must give the measured share, and the Clock tree section must say whether 0.1 ns is the hold slack that repair aims at.
+     - the project's hold-buffer share script at the fast corner on A's routed database, SRAM inputs apart, and on B's database with 60 ps
+   * - K3
+     - Clock arrival at the end columns with the tree builder's tree from the west port. A spine from the west edge put taps 4.17 mm apart 0.58 to 0.80 ns apart (R7). The tree builder routes from the port to the centre of the sinks and balances from there, which is the unloaded trunk that R7 asked for, built by the tool. The measured skew of 0.39 ns at the slow corner and 0.18 ns at the fast corner counts every register and SRAM clock pin, those of both end columns included, so the end columns are at most 0.39 ns apart, 0.21 ns inside the 0.6 ns limit. 5% OCV on the 1.0 to 1.4 ns of each end's unshared path adds about 0.12 ns to paths between the ends, which the timing reports count. The as-built tree answers R7.
+     - minor
+     - None. R7 is now met by measurement and not by the tree's structure, so a change of placement can undo it. The project's clock script must run on every routed database and fail above 0.6 ns.
+     - the project's clock script at both corners on every routed run; the sign-off clock check on port registers
+   * - K4
+     - The reason for dropping the trunk. The trials give 0.31 ns of skew with the trunk and 0.25 ns without, but the tree as built has 0.39 ns, above both and above its own aim of 0.3 ns. The specification does not state which clock pins the trial figures count. If they count the same pins as the as-built table, lower skew is no reason to prefer the tree, and the choice rests on insertion delay, 2.85 ns with the trunk against the 3.0 ns limit. The reason as written is unproven.
+     - minor
+     - State the pin set of each figure and give the insertion-delay margin as the reason. The tree itself needs no change.
+     - the run records of both trials and of the as-built tree, over one pin set
+   * - K5
+     - Port registers against the mean clock arrival. Counted from the mean, the DFI outputs have 8.0 - 2.8 - 0.24 = 4.96 ns, the DFI inputs 4.16 ns and the streams and credits 3.36 ns. A port register 0.11 ns off the mean leaves 4.85, 4.05 and 3.25 ns, against about 0.5 ns of clock-to-output at the slow corner and one buffer between the register at the edge and its pin. The case holds with more than 2.5 ns to spare, and the 0.11 ns is also inside the 0.15 ns of C14.
+     - minor
+     - None needed.
+     - the sign-off port budgets and skew at port registers at both corners
+   * - K6
+     - Window clock gates clocked 0.8 ns ahead of the last register. A gate's enable then has 8.0 - 0.8 - 0.24 - 0.3 = 6.66 ns from a late register, 0.8 ns less than a register's data input. If a window's enable holds the update of the chosen entry, it lies on the one-cycle command selection, which the requirements name as a known risk, and that loop loses 0.8 ns. The specification does not say where the enables come from. The case is unproven.
+     - minor
+     - Drive each window's gate enable from registered state, or show the slack of the enable paths in the run records.
+     - setup at the slow corner on the 16 gate enable pins after routing
+   * - K7
+     - B keeps A's clock tree, and B's transition limit on core nets is 0.8 ns against A's 1.2 ns. The Clock tree section states the buffers, the leaf size and the skew aim, but not the transition that the tree is built and repaired to. A clock net between 0.8 and 1.2 ns passes A and fails B, and the ECO may not touch the tree to fix it. The case is unproven.
+     - serious
+     - Build and repair A's clock nets to 0.8 ns and state it in Clock tree.
+     - the transition at the slow corner of every clock net of A's routed database against 0.8 ns; B's sign-off
+   * - K8
+     - IR drop of a Metal1 rail segment between TopMetal1 straps without Metal5 straps. Assumed are the cells' 0.44 um rail at the kit's 0.135 ohm a square, 0.31 ohm/um, and a middle-band row at 85% utilization with half its area in ungated scan flops. At 0.035 pJ a cycle at each flop's clock pin (the kit's typical model, 1.2 V) the flops draw 0.10 uW per um of row and the logic and clock leaves about as much, 0.17 uA/um, and a VDD rail feeds the rows on both sides. Taken as 1 uA/um to cover the fast corner and bursts, a 75.6 um segment fed at both ends drops ``j r L^2 / 8`` = 0.22 mV. Each stacked via carries 76 uA and, at the abstract's 20 ohm a cut for Via1 to Via4 (five cuts under a 2.2 um strap) and 4 ohm a TopVia1 cut (two cuts), has about 18 ohm, 1.4 mV. The 1.6 mV is 0.15% of 1.08 V. A segment fed from one end only reaches 2.3 mV, and every row segment, the shortest being 130 um in a channel, crosses at least one strap of each net. The case holds, and core Metal5 straps would only cut a drop that is already small.
+     - minor
+     - None needed.
+     - static IR analysis of the routed database with the activity of the sustained workload run
+   * - K9
+     - Electromigration on the rails and vias. The abstract allows 1 mA per um of Metal1 width (0.44 mA on a rail), 0.4 mA a cut of Via1 to Via4 and 1.4 mA a TopVia1 cut. At 1 uA/um a rail carries at most 38 uA into a via from either side and a stack 76 uA, under a tenth of each limit. Four ``sg13g2_buf_16`` of the clock tree in one segment, each driving 0.4 pF, draw about 66 uA each at 1.32 V and 125 MHz, 0.13 mA each way along the rail, 30% of its limit. A TopMetal1 strap carries about 2.2 mA (K11) against 33 mA. The case holds by estimate. The abstract does not state the temperature of its limits, and the slow corner is at 125 C.
+     - minor
+     - None needed. The check must use the kit's limits at 125 C where they differ from the abstract's.
+     - static IR analysis with electromigration checking on the routed database
+   * - K10
+     - Routing past the stacked vias. With the rails joined straight to TopMetal1, each crossing of a rail and a strap of its net holds a stack with pads on Metal2 to Metal5, about 13,000 in the logic bands. Under each strap the vertical Metal2 and Metal4 tracks are cut every 7.56 um, about 5 of the 157 tracks in 75.6 um for each strap, 6% for both nets. In a 130 um channel that is 10 to 20 of 270 tracks a layer, which leaves about 2,500 of the 2,700 tracks a row for about 1,000 crossing wires. The stacks form no wall like the rejected straps' every 52.92 um. The case holds.
+     - minor
+     - None needed.
+     - global and detailed routing of the full-size flow in CI, with the overflow and DRC count in the runs table
+   * - K11
+     - The chip integrator's view. The supply pins stay the TopMetal1 straps over the whole height, and the chip joins them from TopMetal2, so removing the core Metal5 straps changes neither the pins nor a layer that the chip uses. The block's static drop depends on where the chip's TopMetal2 joins the straps, though. A strap of 0.021 ohm a square over 1,515 um has 14.5 ohm and carries about 2.2 mA (about 1.5 mA from an estimated 130 mW of cells over the 70 straps of each net, and about 0.7 mA from the SRAMs below at about 40 pJ an access). Fed at one edge it drops about 16 mV, 1.5% of 1.08 V, fed at both edges 4 mV, and with TopMetal2 at a pitch like its own almost nothing. The specification gives the block the whole 3% and states no source model, while the chip's drop adds to the block's. The pins hold, and the block's share of the IR limit is unproven.
+     - minor
+     - The integration notes must give the TopMetal2 crossings that the block's figure assumes and the block's share of the 3%, and the static IR analysis must place its sources there.
+     - static IR analysis with sources at the stated crossings; the block's abstract checked for supply pins on TopMetal1 only and no TopMetal2 shape
+   * - K12
+     - The core grid now has the figures of the flow's stock grid for the kit, 0.44 um Metal1 rails joined straight to 2.2 um TopMetal1 straps at 75.6 um. The requirements count stock settings alone as no implementation and let the grid use Metal5 and TopMetal1. The SRAM straps, the choice of pins and the rejected trials with their figures make the grid the design's own, and K8 shows that the stock pitch carries the rails with margin. The case holds.
+     - minor
+     - The Power grid section should say that the core pitch is the kit's and that it was kept for the margin of K8.
+     - the sign-off power-grid check on the routed database, with every rail joined to a strap of its net
+
+The specification now answers K4, K7, K11 and K12 in its Clock tree and Power grid
+sections. K2 and K6 were settled on the routed layout of the first full pass (run
+records, First full pass): all hold repair took 1,566 buffers, 0.71% of cell area,
+and setup at the slow corner was met at every endpoint, the 16 gate enables
+included, with 0.184 ns to spare. The first full pass also measured the skew of K3
+(0.40 ns at the slow corner) and the port registers of K5 (within 0.11 ns of the
+mean).

@@ -500,45 +500,68 @@ Pin counts: the north edge has 630 pins (48 command and initialization, 290 writ
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the west edge. A placed trunk of large buffers on
-Metal4 and Metal5, at double width and spacing, carries it without loads to the centre
-of the middle band, and a balanced tree of equal branches takes it from there to one
-tap per column. A spine tapped along its length would put the two end columns 0.6 to
-0.8 ns apart. The tree builder makes the local trees below the taps. Each SRAM has a
-branch of its own that reaches its clock pins about 0.3 ns ahead of its capture flops.
-The fanout limit of 8 also binds clock nets, so a macro's 34 sinks take one driver for
-its clock pins and several leaves for its flops. ``reg_clk`` has a small tree in the
-west zone.
+``core_clk`` enters at the middle of the west edge. The tree builder takes it from
+the port to the centre of the sinks and builds a balanced tree from there, with
+buffers of drive 4 to 16, leaves of at most 8 sinks (the kit's fanout limit binds
+clock nets too) and a skew aim of 0.3 ns. The root nets get a non-default rule. The
+branches behind the 16 window clock gates are balanced against the ungated ones, so
+the gates themselves are clocked about 0.8 ns ahead of the last register. ``reg_clk``
+has a small tree in the west zone.
 
-.. list-table:: Insertion delay estimate at the slow corner
+The plan first had a placed, unloaded trunk of large buffers from the port to the
+centre of the middle band, then equal branches to one tap per column. A trial with six
+placed ``sg13g2_buf_16`` over the 2.7 mm from the port, with the tree builder below the
+trunk end, gave 2.53 to 2.85 ns of insertion delay and 0.31 ns of tree skew at the slow
+corner, against 2.10 to 2.35 ns and 0.25 ns for the tree builder's own tree from the
+port, both as the tree builder reports them over all of ``core_clk``'s sinks before
+timing repair. The trunk was dropped because it left 0.15 ns of the 3.0 ns limit on
+insertion delay, against 0.65 ns without it. Listing the trunk end and the gated nets as separate
+trees left the gated branches unbalanced, 2.6 ns apart. Both trials are in the run
+records.
+
+The leaves aim at a slew of 84 ps at the registers, so every clock net stays far
+below the 0.8 ns transition limit of the B stepping, whose ECO keeps the tree. Hold
+repair aims at 0.1 ns of hold slack at every endpoint at the fast corner.
+
+The SRAMs have no branch of their own. As built, their clock pins arrive from 0.27 ns
+ahead of their capture flops to 0.04 ns behind them at the slow corner, against the
+0.3 ns ahead that the read budget first assumed. The read paths met setup without the rest of that margin, and hold
+repair pads the SRAM inputs to 0.1 ns at the fast corner.
+
+.. list-table:: Insertion delay as built, all 20,260 register and SRAM clock pins of ``core_clk``
    :header-rows: 1
 
-   * - Stage
-     - Delay
-   * - port buffer
-     - 0.15 ns
-   * - trunk, 2.7 mm
-     - 0.45 ns
-   * - branches
-     - 0.35 ns
-   * - local trees
-     - 1.2 ns
-   * - total
-     - 2.15 ns, against 3.0 ns
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - slow
+     - 2.17 to 2.56 ns
+     - 0.40 ns (0.63 ns with the 5% derates)
+     - 3.0 ns, 0.6 ns
+   * - fast
+     - 1.07 to 1.32 ns
+     - 0.25 ns
+     - 3.0 ns, 0.6 ns
 
-Register clock arrivals are held within 0.15 ns of their mean, and each SRAM's clock
-pins 0.3 ns ahead of it, so skew over every register and SRAM clock pin is at most
-0.6 ns and every port register is within 0.3 ns of the mean arrival.
+Every port register lies within 0.11 ns of the mean register arrival at either corner,
+against 0.3 ns. The run records give the run that measured these figures.
 
 Power grid
 ----------
 
-Cells take Metal1 rails. Metal5 straps run east-west over the whole core, crossing the
-SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps run
-north-south. The block's supply pins are the TopMetal1 straps, which the chip joins
-from TopMetal2. The Metal5 strap pitch leaves at least 80% of Metal5's tracks to
-signals, because Metal5 is the only signal layer over the macros. Static IR drop is at
-most 3% per rail.
+Cells take Metal1 rails, which join TopMetal1 straps (2.2 um, in pairs every 75.6 um)
+by stacked vias where they cross. The block's supply pins are the TopMetal1 straps,
+which the chip joins from TopMetal2. Over each SRAM, Metal5 straps every 40 um cross
+its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1
+straps. The core has no Metal5 straps. Straps over the rails, joined to them along
+their whole length, walled off Metal2 to Metal4 every 52.92 um and left global routing
+with 118,000 overflows, and straps between the rails left rows near them without vias
+to TopMetal1. Metal5 is therefore free for signals outside the SRAMs. The rails and straps have the
+kit's stock widths and pitch, which leave a rail segment between two straps well under
+1 mV of drop. Static IR drop is at most 3% per rail. The block's share is 1.5%, with
+its supply fed from the chip's TopMetal2 at every TopMetal1 strap, which leaves the
+rest to the chip's grid.
 
 Budgets
 -------
@@ -559,9 +582,9 @@ Budgets
    * - streams and credits
      - 3.4 ns each way after uncertainty, from registers at the south edge
    * - SRAM read
-     - The 512x32 slow access is 6.56 to 6.70 ns. With 5% OCV, 240 ps of uncertainty and the scan flop's 0.3 ns setup, about 0.4 ns of the period is left for the output wire and clock skew, so every ``*_DOUT`` bit is captured at its pin and each macro's clock arrives about 0.3 ns early.
+     - The 512x32 slow access is 6.56 to 6.70 ns. With 5% OCV, 240 ps of uncertainty and the scan flop's 0.3 ns setup, about 0.4 ns of the period is left for the output wire and clock skew, so every ``*_DOUT`` bit is captured at its pin. As built, each macro's clock arrives between 0.27 ns ahead of its capture flops and 0.04 ns behind them (Clock tree).
    * - hold buffers
-     - Under 2% of cell area. About 1,000 SRAM input pins need 0.34 to 0.42 ns of hold at the fast corner (about 1.2% of cell area in delay cells), which the macros' early clock cuts; SRAM inputs are counted on their own line.
+     - Under 2% of cell area. About 1,000 SRAM input pins need 0.34 to 0.42 ns of hold at the fast corner, with little of it cut by the macros' small early arrival. As built, all hold repair took 1,566 buffers, 0.71% of cell area.
 
 Sizing
 ------
