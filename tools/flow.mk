@@ -38,10 +38,11 @@ FORCE:
 
 # ORFS on laypnr, starting from the netlist above
 # make gets -o on the copied netlist and SDC, so that it never runs its own synthesis; a new copy removes the
-# database of the synthesis step instead, so that every later step is made again.
+# database of the synthesis step instead, so that every later step is made again. ORFS's own make runs one job at a
+# time, since some of its results are written as side effects that a parallel make looks for too early.
 ORFS_WORK = $(abspath $(FLOW_DIR))
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/pbc/base
-ORFS = $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(FLOW_PIN) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1 \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
