@@ -59,7 +59,9 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr root_only \
   -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16
 
 # timing repair
-# The SRAMs' inputs need about 0.1 ns of hold beyond the cells' own at the fast corner.
+# Sign-off reads slews on wires with 12% more capacitance than the flow's nominal extraction, so the repairs aim
+# 20% under the 1.2 ns limit. The SRAMs' inputs need about 0.1 ns of hold beyond the cells' own at the fast corner.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -442,3 +442,35 @@ puts [format "scan stitch: scan_en tree of %d buffers, largest fanout %d, worst 
 if {$worst_fanout > 8 || $worst_slew > 1.2} {
   error "scan stitch: the scan_en tree breaks the fanout limit of 8 or the slew limit of 1.2 ns"
 }
+
+# a buffer at every scan port
+# Timing repair leaves ports with a set delay and driver unbuffered, and a port must not meet a flop or a chain's wire
+# directly, so each scan port gets a fixed buffer of its own beside it.
+set port_buffer [$db findMaster sg13g2_buf_2]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set input [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$input getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  place_buffer $buffer {*}[port_centre "scan_in\[$index\]"]
+  $buffer setDoNotTouch 1
+
+  set output [$block findBTerm "scan_out\[$index\]"]
+  set chain_end [$output getNet]
+  $output disconnect
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm A] connect $chain_end
+  [$buffer findITerm X] connect $port_net
+  $output connect $port_net
+  place_buffer $buffer {*}[port_centre "scan_out\[$index\]"]
+  $buffer setDoNotTouch 1
+}
+puts "scan stitch: [expr {2 * [llength $chains]}] scan port buffers"
