@@ -77,7 +77,8 @@
       "+test=credits +seed=8",
       "+test=latency +seed=9",
       "+test=queue_limit +seed=10",
-      "+test=init +seed=11"
+      "+test=init +seed=11",
+      "+test=scheduler +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,6 +26,16 @@ module pbc_tb;
   localparam logic [31:0] ID_VALUE = 32'h5042_4341;
   localparam int T_INIT_FAST = 200;
 
+  // T_RCD to T_MRD in register order, at their reset values
+  localparam int TIMINGS = 12;
+  localparam int TIMING_T_RCD = 0;
+  localparam int TIMING_T_RP = 1;
+  localparam int TIMING_T_RAS = 2;
+  localparam int TIMING_T_RC = 3;
+  localparam int TIMING_T_RFC = 9;
+  localparam int TIMING_T_REFI = 10;
+  localparam int TIMING_RESET[TIMINGS] = '{4, 4, 10, 14, 2, 10, 4, 2, 2, 32, 1950, 2};
+
   // Inputs change shortly after the edge, so that flops on gated clocks never see them early.
   localparam realtime DRIVE_DELAY = 0.5ns;
 
@@ -720,6 +730,25 @@ module pbc_tb;
   bit cke_seen_high;
   bit early_ready_seen;
 
+  // refresh pacing: REFRESH n after initialization is due n * T_REFI clocks after its end
+  localparam int REFRESH_DUE_SLACK = 4;
+  int programmed_t_refi;
+  longint init_end_cycle;
+  int refreshes_since_init;
+  longint refresh_due_margin;
+
+  // commands seen by directed tests
+  typedef struct {
+    longint cycle;
+    logic [2:0] command;
+    int bank;
+    int row;
+    int column;
+  } dfi_entry_t;
+
+  bit dfi_logging;
+  dfi_entry_t dfi_log[$];
+
   // initialization sequence: command, bank and address of each step
   logic [2:0] init_command[11];
   logic [2:0] init_bank[11];
@@ -733,6 +762,8 @@ module pbc_tb;
     init_address = '{14'h0400, 14'h0000, 14'h0000, 14'h0004, 14'h0743, 14'h0400, 14'h0000, 14'h0000,
                      14'h0643, 14'h0384, 14'h0004};
     programmed_t_init = 50000;
+    programmed_t_refi = 1950;
+    dfi_logging = 1'b0;
     monitor_reset();
   end
 
@@ -747,6 +778,9 @@ module pbc_tb;
     dfi_reads = 0;
     dfi_writes = 0;
     dfi_refreshes = 0;
+    init_end_cycle = -1;
+    refreshes_since_init = 0;
+    refresh_due_margin = 1000000;
     last_read_cycle = -1;
     last_read_bank = -1;
     last_read_row = -1;
@@ -791,6 +825,7 @@ module pbc_tb;
         init_step++;
         if (init_step == 11) begin
           dram_ready = 1'b1;
+          init_end_cycle = cycle;
           $display("[%0d] DDR2 initialization sequence complete", cycle);
         end
       end
@@ -824,6 +859,20 @@ module pbc_tb;
           end
         end
         dfi_refreshes++;
+
+        // a REFRESH is issued once due, never ahead of its interval
+        if (dram_ready) begin
+          longint margin;
+          refreshes_since_init++;
+          margin = 2 * (cycle - init_end_cycle) - longint'(refreshes_since_init) * programmed_t_refi;
+          if (margin < refresh_due_margin) begin
+            refresh_due_margin = margin;
+          end
+          if (margin < -2 * REFRESH_DUE_SLACK) begin
+            fail($sformatf("REFRESH %0d after initialization %0d DRAM clocks before it is due at T_REFI %0d",
+                           refreshes_since_init, -margin, programmed_t_refi));
+          end
+        end
       end
       COMMAND_READ, COMMAND_WRITE: begin
         if (!row_open[bank]) begin
@@ -845,7 +894,32 @@ module pbc_tb;
       default: begin
       end
     endcase
+    if (dfi_logging) begin
+      dfi_entry_t entry;
+      entry.cycle = cycle;
+      entry.command = command;
+      entry.bank = int'(bank);
+      entry.row = command == COMMAND_ACTIVATE ? int'(address) : open_row[bank];
+      entry.column = command == COMMAND_PRECHARGE ? int'(address[10:0]) : int'(address[9:0]);
+      dfi_log.push_back(entry);
+    end
   endfunction
+
+  // first logged command of a kind on one bank, row and column (-1 for any), or -1
+  function automatic longint logged_cycle(logic [2:0] command, int bank, int row, int column);
+    foreach (dfi_log[i]) begin
+      if (dfi_log[i].command == command && (bank < 0 || dfi_log[i].bank == bank)
+          && (row < 0 || dfi_log[i].row == row) && (column < 0 || dfi_log[i].column == column)) begin
+        return dfi_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic start_dfi_log();
+    dfi_log.delete();
+    dfi_logging = 1'b1;
+  endtask
 
   // Outputs are judged from the second edge in reset, because a start from a random state has no reset edge.
   int core_reset_edges;
@@ -1064,6 +1138,13 @@ module pbc_tb;
              ingress_packets, egress_packets, model.pending_total(), error_count);
   endtask
 
+  // timing registers that the next bring-up programs
+  int timing_setting[TIMINGS];
+
+  initial begin
+    timing_setting = TIMING_RESET;
+  end
+
   // reset values of a core reset, in the model and the monitors
   task automatic core_reset_begin();
     core_rst_n = 1'b0;
@@ -1072,6 +1153,8 @@ module pbc_tb;
     traffic_on = 1'b0;
     model.core_reset();
     programmed_t_init = 50000;
+    programmed_t_refi = TIMING_RESET[TIMING_T_REFI];
+    timing_setting = TIMING_RESET;
   endtask
 
   task automatic core_reset_pulse(int cycles);
@@ -1127,7 +1210,15 @@ module pbc_tb;
     if (model.queue_limit != QUEUE_LIMIT_RESET) begin
       register_write(ADDRESS_QUEUE_LIMIT, 32'(model.queue_limit));
     end
-    u_dram.set_timing(4, 4, 10, 14, 2, 10, 4, 2, 2, 32, 1950, 2, t_init, 3, 4);
+    for (int i = 0; i < TIMINGS; i++) begin
+      if (timing_setting[i] != TIMING_RESET[i]) begin
+        register_write(ADDRESS_T_RCD + 10'(i), 32'(timing_setting[i]));
+      end
+    end
+    programmed_t_refi = timing_setting[TIMING_T_REFI];
+    u_dram.set_timing(timing_setting[0], timing_setting[1], timing_setting[2], timing_setting[3], timing_setting[4],
+                      timing_setting[5], timing_setting[6], timing_setting[7], timing_setting[8], timing_setting[9],
+                      timing_setting[10], timing_setting[11], t_init, 3, 4);
     dram_checks = 1'b1;
     enable_requested = 1'b1;
     register_write(ADDRESS_CONTROL, 32'h1);
@@ -1815,6 +1906,92 @@ module pbc_tb;
     u_dram.inject_next(slot_bank(slot), int'(slot_bank_address(q, slot)), beat, mask);
   endtask
 
+  // poll HEADER_FLUSH until it reaches a count
+  task automatic wait_header_flush(int expected, int limit, string what);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      register_read(ADDRESS_HEADER_FLUSH, value);
+    end while (value < 32'(expected) && cycle - start < limit);
+    if (value !== 32'(expected)) begin
+      fail($sformatf("%s: HEADER_FLUSH reads %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  // A flushed header waits in the reorder buffer behind a packet that the held egress keeps,
+  // and the next packet of its VOQ must not be requested until that header has been released.
+  task automatic lone_flushed_header(int source, int output_port, int other_source, inout int expected_flush,
+                                     inout int expected_uncorrectable);
+    int q;
+    longint slot;
+    longint start;
+    longint reads;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("lone flushed header of VOQ %0d", queue_of(source, output_port));
+    progress(what);
+    q = queue_of(source, output_port);
+    sink_ready_percent = 0;
+
+    // a two-cell packet of another source waits whole in the reorder buffer
+    send_packet(other_source, output_port, 100);
+    wait_received(5000);
+    start = cycle;
+    while (m_axis_tvalid !== 1'b1 && cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("%s: the packet of source %0d is not offered", what, other_source));
+    end
+
+    // one-cell packet A with both header halves uncorrectable is flushed behind it
+    slot = next_slot(q);
+    inject_cell(q, slot, 0, bit_mask(3, 44));
+    inject_cell(q, slot, 1, bit_mask(21, 70));
+    send_packet(source, output_port, 48);
+    wait_received(5000);
+    expected_flush++;
+    expected_uncorrectable += 2;
+    wait_header_flush(expected_flush, 2000, $sformatf("%s, first header", what));
+    model.flush_queue(q, cycle);
+
+    // two-cell packet B, also with both halves uncorrectable, waits for A's release
+    slot = next_slot(q);
+    inject_cell(q, slot, 0, bit_mask(9, 33));
+    inject_cell(q, slot, 1, bit_mask(0, 65));
+    reads = dfi_reads;
+    send_packet(source, output_port, 100);
+    wait_received(5000);
+    wait_cycles(800);
+    if (dfi_reads != reads) begin
+      fail($sformatf("%s: %0d READ commands while the flushed header still waited for its release", what,
+                     dfi_reads - reads));
+    end
+    expect_register(ADDRESS_HEADER_FLUSH, 32'(expected_flush), $sformatf("%s, egress held", what));
+    expect_register(ADDRESS_CREDIT + 10'(output_port), 32'(model.credit_init[output_port] - 3),
+                    $sformatf("%s: credits with three cells in the reorder buffer", what));
+
+    // the egress releases A's header, and B's header is flushed in turn
+    sink_ready_percent = 100;
+    expected_flush++;
+    expected_uncorrectable += 2;
+    wait_header_flush(expected_flush, 3000, $sformatf("%s, second header", what));
+    model.flush_queue(q, cycle);
+
+    // later packets of the VOQ are served whole and in order
+    send_packet(source, output_port, 200);
+    send_packet(source, output_port, 48);
+    send_packet(source, output_port, 1000);
+    send_packet(other_source, output_port, 64);
+    wait_drain(20000, what);
+    wait_cycles(100);
+    expect_register(ADDRESS_HEADER_FLUSH, 32'(expected_flush), $sformatf("%s, after later packets", what));
+    expect_register(ADDRESS_CREDIT + 10'(output_port), 32'(model.credit_init[output_port]),
+                    $sformatf("%s: credits once the egress is idle", what));
+    expect_register(ADDRESS_ECC_UNCORRECTABLE, 32'(expected_uncorrectable), $sformatf("%s: ECC_UNCORRECTABLE", what));
+  endtask
+
   // SEC-DED corrections, uncorrectable data and headers, flushes
   task automatic test_ecc();
     logic [31:0] value;
@@ -1977,6 +2154,12 @@ module pbc_tb;
     send_packet(3, 5, 100);
     send_packet(3, 5, 1000);
     wait_drain(20000, "packets after the flushes");
+
+    // the message model's lone flushed header, on three outputs
+    lone_flushed_header(1, 2, 0, expected_flush, expected_uncorrectable);
+    lone_flushed_header(6, 0, 2, expected_flush, expected_uncorrectable);
+    lone_flushed_header(5, 6, 3, expected_flush, expected_uncorrectable);
+    sink_ready_percent = 90;
 
     // oversize packets
     progress("oversize packets");
@@ -2178,6 +2361,129 @@ module pbc_tb;
     wait_output_idle(o, 2000, "latency");
   endtask
 
+  task automatic wait_refresh(int limit);
+    longint refreshes;
+    longint start;
+    refreshes = dfi_refreshes;
+    start = cycle;
+    while (dfi_refreshes == refreshes && cycle - start < limit) begin
+      @(posedge core_clk);
+    end
+    if (dfi_refreshes == refreshes) begin
+      fail($sformatf("no REFRESH seen in %0d cycles", limit));
+    end
+  endtask
+
+  // wait for a logged command, returning its cycle or -1
+  task automatic wait_logged(logic [2:0] command, int bank, int row, int column, int limit, output longint seen);
+    longint start;
+    start = cycle;
+    seen = logged_cycle(command, bank, row, column);
+    while (seen < 0 && cycle - start < limit) begin
+      @(posedge core_clk);
+      seen = logged_cycle(command, bank, row, column);
+    end
+  endtask
+
+  // The write path of a one-cell packet and the read path of a credit are timed alone first, so
+  // that the packet's write descriptor can be pushed in the same cycle as the read request.
+  // A write push to another bank neither holds that read nor turns the read batch.
+  task automatic latency_with_write_push(int o, output int latency);
+    int write_sources[3] = '{6, 7, 4};
+    int write_source;
+    int read_queue;
+    int write_queue;
+    int write_output;
+    longint read_slot[2];
+    longint write_slot;
+    longint pushed;
+    longint released;
+    longint seen;
+    longint act_write;
+    int write_cycles;
+    int read_cycles;
+    pbc_packet write_packet;
+    latency = -1;
+    read_queue = queue_of(5, o);
+    write_output = (o + 1) % 8;
+    write_source = -1;
+    exhaust_credits(o, 5);
+    wait_refresh(3000);
+    wait_cycles(40);
+    start_dfi_log();
+
+    // first packet: write path from the ingress to its ACTIVATE
+    read_slot[0] = next_slot(read_queue);
+    @(negedge core_clk);
+    pushed = cycle;
+    send_packet(5, o, 32);
+    wait_logged(COMMAND_ACTIVATE, slot_bank(read_slot[0]), slot_row(read_queue, read_slot[0]), -1, 300, seen);
+    write_cycles = int'(seen - pushed);
+    wait_logged(COMMAND_WRITE, slot_bank(read_slot[0]), -1, slot_column(read_queue, read_slot[0]), 300, seen);
+    wait_cycles(30);
+
+    // second packet, the one measured
+    read_slot[1] = next_slot(read_queue);
+    send_packet(5, o, 32);
+    wait_logged(COMMAND_WRITE, slot_bank(read_slot[1]), -1, slot_column(read_queue, read_slot[1]), 300, seen);
+    wait_cycles(30);
+
+    // first packet's read: read path from a credit to its READ, leaving the batch direction at read
+    @(negedge core_clk);
+    released = cycle;
+    release_one_credit(o);
+    wait_logged(COMMAND_READ, slot_bank(read_slot[0]), -1, slot_column(read_queue, read_slot[0]), 300, seen);
+    read_cycles = int'(seen - released);
+    wait_cycles(40);
+
+    // a write VOQ whose next slot lies in a third bank
+    foreach (write_sources[i]) begin
+      write_queue = queue_of(write_sources[i], write_output);
+      write_slot = next_slot(write_queue);
+      if (slot_bank(write_slot) != slot_bank(read_slot[0]) && slot_bank(write_slot) != slot_bank(read_slot[1])) begin
+        write_source = write_sources[i];
+        break;
+      end
+    end
+    if (write_source < 0 || write_cycles <= 0 || read_cycles <= 0) begin
+      fail($sformatf("bench: read and write push not arranged (banks %0d %0d %0d, paths %0d and %0d cycles)",
+                     slot_bank(read_slot[0]), slot_bank(read_slot[1]), slot_bank(write_slot), write_cycles,
+                     read_cycles));
+      release_credits(o);
+      wait_drain(5000, "read request with a write push");
+      return;
+    end
+
+    // write push and read request in one cycle
+    write_packet = make_packet(write_source, write_output, 32);
+    @(negedge core_clk);
+    if (write_cycles >= read_cycles) begin
+      ingress_queue.push_back(write_packet);
+      repeat (write_cycles - read_cycles) begin
+        @(negedge core_clk);
+      end
+      release_one_credit(o);
+    end else begin
+      release_one_credit(o);
+      repeat (read_cycles - write_cycles) begin
+        @(negedge core_clk);
+      end
+      ingress_queue.push_back(write_packet);
+    end
+    wait_logged(COMMAND_READ, slot_bank(read_slot[1]), -1, slot_column(read_queue, read_slot[1]), 300, seen);
+    wait_logged(COMMAND_ACTIVATE, slot_bank(write_slot), slot_row(write_queue, write_slot), -1, 300, act_write);
+    if (seen < 0) begin
+      fail($sformatf("output %0d: no READ within 300 cycles of the credit", o));
+    end else begin
+      latency = int'(seen - credit_pulse_cycle[o]);
+      $display("[%0d] output %0d: READ %0d cycles after the credit, a write push to bank %0d in the same cycle (its ACTIVATE %0d cycles after the READ)",
+               cycle, o, latency, slot_bank(write_slot), act_write - seen);
+    end
+    dfi_logging = 1'b0;
+    release_credits(o);
+    wait_drain(5000, $sformatf("read request with a write push on output %0d", o));
+  endtask
+
   task automatic test_latency();
     int latency;
     int worst;
@@ -2225,6 +2531,25 @@ module pbc_tb;
     release_credits(1);
     release_credits(2);
     wait_drain(20000, "latency");
+
+    // a write descriptor for another bank pushed with the read request, on every output
+    for (int o = 0; o < 8; o++) begin
+      send_packet(6, o, 100);
+    end
+    wait_drain(20000, "two-cell packets");
+    worst = 0;
+    for (int o = 0; o < 8; o++) begin
+      latency_with_write_push(o, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency < 0 || latency > 10) begin
+        fail($sformatf("output %0d: read request with a write push to another bank took %0d cycles, more than 10",
+                       o, latency));
+      end
+    end
+    $display("FIGURE read_request_write_push_cycles %0d", worst);
+    wait_drain(20000, "read requests with write pushes");
     check_idle("latency");
   endtask
 
@@ -2329,6 +2654,279 @@ module pbc_tb;
     check_idle("queue limit");
   endtask
 
+  // A read batch that waits out tRCD after its ACTIVATE hands the bus to a write whose row is open.
+  task automatic direction_to_ready_write(int trial, int read_queue, longint read_slot, int write_source,
+                                          int write_output);
+    int write_queue;
+    longint write_slot;
+    longint seen;
+    longint read_command;
+    longint write_command;
+    write_queue = queue_of(write_source, write_output);
+    wait_refresh(3000);
+    wait_cycles(150);
+
+    // open the write VOQ's row in every bank and read it back, ending on a read batch
+    send_packet(write_source, write_output, 480);
+    wait_received(2000);
+    wait_output_idle(write_output, 3000, "direction change");
+    wait_cycles(40);
+
+    // the read needs PRECHARGE and ACTIVATE; the write arrives during its tRCD
+    write_slot = next_slot(write_queue);
+    if (slot_bank(write_slot) == slot_bank(read_slot)) begin
+      fail("bench: read and write on one bank");
+    end
+    start_dfi_log();
+    release_one_credit(read_queue % 8);
+    wait_logged(COMMAND_ACTIVATE, slot_bank(read_slot), slot_row(read_queue, read_slot), -1, 300, seen);
+    send_packet(write_source, write_output, 32);
+    wait_logged(COMMAND_READ, slot_bank(read_slot), -1, slot_column(read_queue, read_slot), 400, read_command);
+    wait_logged(COMMAND_WRITE, slot_bank(write_slot), slot_row(write_queue, write_slot),
+                slot_column(write_queue, write_slot), 400, write_command);
+    dfi_logging = 1'b0;
+    $display("[%0d] trial %0d: ACTIVATE of bank %0d at %0d, WRITE of bank %0d at %0d, READ at %0d", cycle, trial,
+             slot_bank(read_slot), seen, slot_bank(write_slot), write_command, read_command);
+    if (seen < 0 || read_command < 0 || write_command < 0) begin
+      fail($sformatf("trial %0d: ACTIVATE, READ or WRITE missing", trial));
+    end else if (write_command > read_command) begin
+      fail($sformatf("trial %0d: WRITE of bank %0d with its row open waited for the READ of bank %0d, which had no legal command for %0d cycles",
+                     trial, slot_bank(write_slot), slot_bank(read_slot), read_command - seen));
+    end
+  endtask
+
+  // a packet of one VOQ sized so that the VOQ's next slot lands in a given bank
+  task automatic pad_to_bank(int q, int bank);
+    int cells;
+    cells = (bank - int'(model.tail[q] % 8) + 8) % 8;
+    if (cells > 0) begin
+      send_packet(q / 8, q % 8, 64 * cells - 16);
+    end
+  endtask
+
+  // The writes are queued around a REFRESH, whose tRFC of 128 cycles keeps every bank closed
+  // until all of them are in bank 7's write window: the hit's own packet, four writes of another
+  // row and the second hit. Once the first hit has been written, the second sits fifth in the
+  // window behind the four misses, and it must be written before the bank is precharged for them.
+  // The second hit's packet has a second cell, a row hit in bank 0 that the round robin takes
+  // first, so that the window offers the second hit again from its stored entries.
+  task automatic open_row_write_first(int trial, int hit_queue, int miss_queue);
+    pbc_packet first_hit;
+    pbc_packet second_hit;
+    longint next_refresh;
+    longint first_write;
+    longint second_write;
+    longint precharge;
+    pad_to_bank(hit_queue, 7);
+    pad_to_bank(miss_queue, 7);
+    wait_received(3000);
+    wait_drain(5000, "open row first");
+    wait_refresh(3000);
+    next_refresh = cycle + programmed_t_refi / 2 - 20;
+    while (cycle < next_refresh) begin
+      @(posedge core_clk);
+    end
+    start_dfi_log();
+
+    // first hit, padding to bank 7 again, four misses, second hit with a cell in bank 0
+    first_hit = make_packet(hit_queue / 8, hit_queue % 8, 32);
+    ingress_queue.push_back(first_hit);
+    send_packet(hit_queue / 8, hit_queue % 8, 64 * 7 - 16);
+    send_packet(miss_queue / 8, miss_queue % 8, 64 * 25 - 16);
+    second_hit = make_packet(hit_queue / 8, hit_queue % 8, 64 * 2 - 16);
+    ingress_queue.push_back(second_hit);
+    wait_received(3000);
+    wait_drain(5000, "open row first");
+    dfi_logging = 1'b0;
+    if (slot_bank(first_hit.first_slot) != 7 || slot_bank(second_hit.first_slot) != 7
+        || slot_row(hit_queue, first_hit.first_slot) != slot_row(hit_queue, second_hit.first_slot)
+        || (slot_row(hit_queue, first_hit.first_slot) & 4) == 0) begin
+      fail("bench: the row hits are not in one row of bank 7 with bit 2 set");
+      return;
+    end
+    first_write = logged_cycle(COMMAND_WRITE, 7, -1, slot_column(hit_queue, first_hit.first_slot));
+    second_write = logged_cycle(COMMAND_WRITE, 7, -1, slot_column(hit_queue, second_hit.first_slot));
+    precharge = -1;
+    foreach (dfi_log[i]) begin
+      if (precharge < 0 && dfi_log[i].cycle > first_write && dfi_log[i].command == COMMAND_PRECHARGE
+          && dfi_log[i].bank == 7 && dfi_log[i].column < 1024) begin
+        precharge = dfi_log[i].cycle;
+      end
+    end
+    $display("[%0d] open row first, trial %0d: second hit received %0d cycles before the first hit's WRITE, written %0d cycles after it, bank 7 precharged %0d cycles after it",
+             cycle, trial, first_write - second_hit.accepted_cycle, second_write - first_write, precharge - first_write);
+    if (first_write < 0 || second_write < 0) begin
+      fail($sformatf("open row first, trial %0d: WRITE of a row hit missing", trial));
+    end else if (first_write - second_hit.accepted_cycle < 20) begin
+      fail($sformatf("bench: open row first, trial %0d: the second hit came too late", trial));
+    end else if (precharge >= 0 && precharge < second_write) begin
+      fail($sformatf("open row first, trial %0d: bank 7 precharged for older writes %0d cycles before the WRITE to its open row",
+                     trial, second_write - precharge));
+    end
+  endtask
+
+  // batch direction change, a VOQ beyond slot 4,096, refresh owed across a due interval
+  task automatic test_scheduler();
+    int read_queue;
+    longint read_slot[8];
+    int stream_queue;
+    watchdog_cycles = 200000;
+
+    // long tRCD: a read waits 32 cycles after its ACTIVATE; long tRFC: 128 cycles without ACTIVATE
+    progress("direction change to a ready write");
+    timing_setting[TIMING_T_RCD] = 63;
+    timing_setting[TIMING_T_RFC] = 255;
+    bring_up(T_INIT_FAST);
+    sink_ready_percent = 100;
+    credit_delay_min = 2;
+    credit_delay_max = 10;
+    send_packet(2, 3, 32);
+    read_queue = queue_of(0, 6);
+    exhaust_credits(6, 0);
+    for (int i = 0; i < 8; i++) begin
+      read_slot[i] = next_slot(read_queue);
+      send_packet(0, 6, 32);
+      wait_received(2000);
+    end
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      direction_to_ready_write(i, read_queue, read_slot[i], 2, 3);
+    end
+    release_credits(6);
+    wait_drain(20000, "direction change");
+    check_idle("direction change");
+
+    // every row of a bank holds 1,024 slots of a VOQ, so slot 4,096 on is the next row with bit 2 set
+    progress("one VOQ past slot 4,096");
+    stream_queue = queue_of(7, 1);
+    traffic_defaults();
+    traffic_sources = '{7};
+    traffic_outputs = '{1};
+    traffic_lengths = '{2032};
+    traffic_limit = 130;
+    ingress_gap_percent = 0;
+    model.fairness_margin = 100000;
+    traffic_on = 1'b1;
+    while (traffic_generated < traffic_limit) begin
+      wait_cycles(2000);
+      progress($sformatf("VOQ %0d at slot %0d", stream_queue, model.tail[stream_queue]));
+    end
+    traffic_on = 1'b0;
+    wait_drain(40000, "one VOQ past slot 4,096");
+    if (model.tail[stream_queue] < 4104) begin
+      fail($sformatf("bench: VOQ %0d reached slot %0d only", stream_queue, model.tail[stream_queue]));
+    end
+    check_idle("one VOQ past slot 4,096");
+
+    // the fifth entry of a write window hits a row with bit 2 set
+    progress("row hit as the fifth write of a window");
+    for (int trial = 0; trial < 2; trial++) begin
+      open_row_write_first(trial, stream_queue, queue_of(5, 2));
+    end
+    wait_drain(20000, "row hit as the fifth write");
+    check_idle("row hit as the fifth write");
+
+    refresh_owed();
+  endtask
+
+  // With T_REFI of 130 clocks, an ACTIVATE in the one cycle after refresh falls due holds the
+  // PRECHARGE ALL for tRAS and the REFRESH for tRP after it, so the REFRESH lands exactly in the
+  // cycle in which the next refresh falls due. The next REFRESH then still follows.
+  task automatic refresh_owed();
+    localparam int PERIOD = 65;
+    longint previous;
+    longint phase;
+    longint due;
+    longint target;
+    longint seen;
+    longint pushed;
+    longint act_cycle;
+    int write_cycles;
+    int offset;
+    int hits;
+    int trials;
+    int q;
+    longint slot;
+    progress("refresh owed across a due interval");
+    core_reset_pulse(16);
+    wait_cycles(4);
+    timing_setting[TIMING_T_REFI] = 2 * PERIOD;
+    timing_setting[TIMING_T_RAS] = 63;
+    timing_setting[TIMING_T_RP] = 63;
+    timing_setting[TIMING_T_RC] = 63;
+    bring_up(T_INIT_FAST);
+    sink_ready_percent = 100;
+    credit_delay_min = 2;
+    credit_delay_max = 10;
+    q = queue_of(4, 4);
+
+    // the phase of the due refreshes, from two idle REFRESH commands
+    wait_refresh(400);
+    start_dfi_log();
+    wait_refresh(400);
+    previous = logged_cycle(COMMAND_REFRESH, -1, -1, -1);
+    wait_refresh(400);
+    phase = dfi_log[dfi_log.size() - 1].cycle;
+    if (phase - previous != PERIOD) begin
+      fail($sformatf("idle REFRESH commands %0d cycles apart at T_REFI %0d", phase - previous, 2 * PERIOD));
+    end
+
+    // write path of a one-cell packet to its ACTIVATE, timed between two refreshes
+    wait_cycles(25);
+    slot = next_slot(q);
+    start_dfi_log();
+    @(negedge core_clk);
+    pushed = cycle;
+    send_packet(4, 4, 32);
+    wait_logged(COMMAND_ACTIVATE, slot_bank(slot), slot_row(q, slot), -1, 200, act_cycle);
+    write_cycles = int'(act_cycle - pushed);
+    wait_output_idle(4, 2000, "refresh owed");
+    $display("[%0d] refresh owed: idle REFRESH at %0d, write path %0d cycles", cycle, phase, write_cycles);
+
+    // find the ACTIVATE that lands in the one free cycle after refresh falls due, then repeat it
+    hits = 0;
+    trials = 0;
+    offset = -2;
+    while (trials < 20 && hits < 12) begin
+      due = phase + PERIOD * ((cycle - phase) / PERIOD + 3);
+      target = due - 2 + offset;
+      slot = next_slot(q);
+      @(negedge core_clk);
+      while (cycle < target - write_cycles) begin
+        @(negedge core_clk);
+      end
+      start_dfi_log();
+      send_packet(4, 4, 32);
+      wait_logged(COMMAND_ACTIVATE, slot_bank(slot), slot_row(q, slot), -1, 200, act_cycle);
+      while (cycle < due + 2 * PERIOD) begin
+        @(posedge core_clk);
+      end
+      seen = -1;
+      foreach (dfi_log[i]) begin
+        if (dfi_log[i].command == COMMAND_REFRESH && dfi_log[i].cycle == due + PERIOD - 3) begin
+          seen = dfi_log[i].cycle;
+        end
+      end
+      trials++;
+      if (seen >= 0) begin
+        hits++;
+      end else if (hits == 0) begin
+        offset++;
+      end
+      $display("[%0d] refresh owed trial %0d: ACTIVATE %0d cycles before the idle REFRESH place, REFRESH %s in the due cycle",
+               cycle, trials, due - act_cycle, seen >= 0 ? "landed" : "not");
+      wait_output_idle(4, 2000, "refresh owed");
+    end
+    dfi_logging = 1'b0;
+    if (hits < 12) begin
+      fail($sformatf("bench: a REFRESH landed in its due cycle in %0d of %0d trials, 12 needed", hits, trials));
+    end
+    wait_drain(20000, "refresh owed");
+    check_idle("refresh owed");
+    $display("[%0d] refresh owed: %0d REFRESH since initialization, smallest margin to its due time %0d DRAM clocks",
+             cycle, refreshes_since_init, refresh_due_margin);
+  endtask
+
   // reset values of every timing register, including T_INIT
   task automatic test_init();
     logic [31:0] status;
@@ -2396,10 +2994,15 @@ module pbc_tb;
       "latency": test_latency();
       "queue_limit": test_queue_limit();
       "init": test_init();
+      "scheduler": test_scheduler();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     collect_model_failures();
     u_dram.report();
+    if (refreshes_since_init > 0) begin
+      $display("[%0d] %0d REFRESH since the last initialization, the earliest %0d DRAM clocks after its due time",
+               cycle, refreshes_since_init, refresh_due_margin);
+    end
     $display("[%0d] %s: %0d packets in, %0d packets out, %0d ingress beats (%0d stalled), %0d egress beats, %0d register accesses, %0d errors",
              cycle, test_name, ingress_packets, egress_packets, ingress_beats, ingress_stalls, egress_beats,
              register_accesses, error_count);
