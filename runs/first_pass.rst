@@ -180,4 +180,7 @@ corners use the kit's one nominal RC model in the project's own measurements.
 Sign-off
 --------
 
-See the sign-off record of this layout, ``runs/signoff_first.rst``.
+A whole sign-off run of this layout failed electrical (two pins at 1.38 ns against the
+1.2 ns slew limit, two scan ports without a buffer) and the register check (95
+registers that synthesis had merged or rebuilt). Commit ``48d6497`` mended both, and
+its whole sign-off run is recorded in ``runs/signoff_first.rst``.

@@ -8,3 +8,7 @@ synthesis_depth_16,2026-12-23 09:46,synthesis,n/a,n/a,n/a,n/a,n/a,1948631,114499
 placement_depth_16,2026-12-23 09:36,placement,-1.199,-66.610,-0.623,n/a,n/a,n/a,114633
 placement_depth_11_first_tree,2026-12-23 10:03,placement,-3.574,-16.240,-0.623,0.0989,n/a,2281314,100090
 placement_depth_11,2026-12-23 12:15,placement,0.147,0.000,-0.626,0.0989,n/a,2275105,100090
+route_1_metal5_joined,2026-12-23 15:21,global route,n/a,n/a,n/a,118947,n/a,n/a,100090
+route_2_adjustments,2026-12-23 15:27,global route,n/a,n/a,n/a,118336,n/a,n/a,100090
+route_3_no_core_metal5,2026-12-23 15:41,detailed route,n/a,n/a,n/a,0,0,n/a,100090
+first_pass_e17087b,2026-12-23 17:40,GDS,0.092,0.000,0.019,0,0,2451080,100090
