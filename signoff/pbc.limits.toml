@@ -93,3 +93,9 @@ max = 8.0
 [[goal]]
 figure = "bench_read_cycles_per_cell"
 max = 8.0
+
+# outline fixed at RTL freeze: 62% starting utilization at 3.5:1 gives a die of
+# 5,279.5 x 1,527.1 um (8,062,000 um2); the bound leaves 0.5% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 8100000
