@@ -30,7 +30,8 @@ define equivalence_check
 	mkdir -p $(1)/in
 
 	@echo "equivalence: reference from the RTL$(if $(strip $(SYNTH_PARAMETERS)), with $(strip $(SYNTH_PARAMETERS)))"
-	@gatesyn ref --top pbc $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	@# Array bits are named over the whole array, as synthesis names them (read_rtl -arrays bits).
+	@gatesyn ref --names slang --top pbc $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
 	  --remove-port scan_out --threads $(EQUIVALENCE_THREADS) --findings $(1)/in/findings.txt \
 	  -o $(1)/in/pbc_ref.v $(EQUIVALENCE_SOURCES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 

@@ -54,7 +54,10 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
   }
 }
 puts "synthesis: parameters [expr {[llength $parameters] ? [string trim $::env(SYNTH_PARAMETERS)] : {as in the RTL}}]"
-read_rtl -top pbc {*}$parameters {*}$sources
+# Bits of unpacked arrays are numbered over the whole array, first element highest (head_pointer[47] for
+# head_pointer[0][5]), as the sign-off RTL check reads the source. Named by element, the flops of a one-bit array
+# such as stage_valid paired with the mirrored element. The equivalence reference has to be read the same way.
+read_rtl -top pbc -arrays bits {*}$parameters {*}$sources
 set_keep_hierarchy -all -across
 set_thread_count 8
 
