@@ -32,14 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# registers that synthesis built differently
-# The register check pairs registers by name and compares next states from matching start states. In these units
-# 95 registers differ or lose their partner after synthesis, while the equivalence check of the final netlist
-# against the RTL (make equivalence) proves every output equal, so they rest on the random runs.
-[[retimed]]
-registers = ["u_dfi_read.*", "u_dfi_write.*", "u_reorder.*", "issue_valid"]
-reason = "synthesis merged or rebuilt them; the final netlist is proved equal to the RTL at every output by the equivalence check"
-
 # resets: asserted asynchronously, released through two-stage synchronizers in their own domain
 [[crossing]]
 scheme = "reset"
