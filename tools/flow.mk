@@ -42,6 +42,7 @@ FORCE:
 # time, since some of its results are written as side effects that a parallel make looks for too early.
 ORFS_WORK = $(abspath $(FLOW_DIR))
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/pbc/base
+ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/pbc/base
 ORFS = $(FLOW_PIN) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1 \
@@ -59,15 +60,16 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	cat constraints/func.sdc flow/flow.sdc > $(ORFS_RESULTS)/1_2_yosys.sdc
 	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc
 
-# stage scripts, by the first database that they change
-# A changed script removes that database, so the flow starts again from its stage and makes every later one.
+# stage scripts, by the first step that they change
+# A changed script removes that step's database and log, so the flow starts again from its stage and makes every later one.
 FLOW_STAGE_SCRIPTS = \
   2_1_floorplan:flow/floorplan.tcl,flow/pins.tcl,flow/pdn.tcl,flow/scan_swap.tcl \
   3_3_place_gp:$(subst $(space),$(comma),$(wildcard flow/scan_stitch.tcl)) \
   3_4_place_resized:flow/pre_resize.tcl,flow/reset_tree.tcl \
   4_1_cts:$(subst $(space),$(comma),$(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl)) \
   5_1_grt:$(subst $(space),$(comma),$(wildcard flow/fastroute.tcl flow/pre_global_route.tcl)) \
-  5_2_route:$(subst $(space),$(comma),$(wildcard flow/pre_detail_route.tcl flow/post_detail_route.tcl))
+  5_2_route:$(subst $(space),$(comma),$(wildcard flow/pre_detail_route.tcl tools/post_detail_route.tcl tools/extraction.tcl)) \
+  6_report:tools/pre_final_report.tcl,flow/final_report.tcl,tools/extraction.tcl
 space := $(subst ,, )
 comma := ,
 
@@ -79,7 +81,7 @@ flow-stages: $(ORFS_RESULTS)/1_2_yosys.v
 	  stamp=$(FLOW_DIR)/stamps/$$stage.sha256; \
 	  if [ -n "$$files" ]; then sha256sum $$files; fi > $$stamp.new; \
 	  if cmp -s $$stamp.new $$stamp; then rm $$stamp.new; \
-	  else echo "flow: scripts of $$stage changed"; rm -f $(ORFS_RESULTS)/$$stage.odb; mv $$stamp.new $$stamp; fi; \
+	  else echo "flow: scripts of $$stage changed"; rm -f $(ORFS_RESULTS)/$$stage.odb $(ORFS_LOGS)/$$stage.log; mv $$stamp.new $$stamp; fi; \
 	done
 
 # a stage's DEF for the open tools and sign-off
