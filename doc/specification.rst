@@ -449,8 +449,10 @@ grid Metal5 and TopMetal1. TopMetal2 belongs to the chip.
 
 The kit's macros measure 685.49 x 219.77 um (512x32, 0.151 mm2) and 702.83 x 136.97 um
 (256x32, 0.096 mm2), so the 24 SRAMs take 3.18 mm2. With the plan's 1.8 mm2 of cells,
-62% utilization gives a core of 8.03 mm2, about 5,300 x 1,515 um at 3.5:1. The first
-synthesis' cell area sets the outline at RTL freeze.
+62% utilization gives a core of 8.03 mm2, about 5,300 x 1,515 um at 3.5:1. The
+synthesized cell area at RTL freeze (1.719 mm2 with the SRAMs' 3.181 mm2) set the
+outline, which is now fixed: the core is 5,259.36 x 1,504.44 um (10,957 sites by 398
+rows) and the die 5,279.52 x 1,527.12 um (8.062 mm2), whatever later synthesis gives.
 
 ``pbc`` is one flat level with no hardened blocks inside it, so its timing is signed
 off flat and the check of flat timing across a hierarchy does not apply. RTL freeze is

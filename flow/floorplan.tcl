@@ -16,16 +16,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline at 62% utilization and 3.5:1, whole rows and sites
+# outline fixed at RTL freeze
+# The core was sized for 62% utilization of the frozen netlist's cells and SRAMs at 3.5:1, and keeps that size, so that
+# the chip's floorplan does not move with synthesis.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
-set core_area [expr {($cell_area + $macro_area) / 0.62}]
-set core_width [expr {round(sqrt($core_area * 3.5) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width 5259.36
+set core_height 1504.44
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-puts "floorplan: cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.2f $utilization]%"
 
 # Initializing again removes the rows and tracks of the first outline.
 initialize_floorplan -site [$site getName] \
