@@ -17,3 +17,12 @@ check-floorplan: flow-placed-def
 # the same check must fail on a misplaced copy
 check-floorplan-case: flow-placed-def
 	! CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/floorplan_misplaced.tcl openroad -exit flow/check_floorplan.tcl
+
+# layout pictures for the README and the run records (outside CI)
+.PHONY: pictures
+PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init flow/picture.tcl
+
+pictures: flow-placed-def flow-final-def
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_VIEW=placed PICTURE_WIDTH=800 PICTURE_FILE=runs/pbc_placed_small.png $(PICTURE)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_VIEW=placed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_placed.png $(PICTURE)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_VIEW=routed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_routed.png $(PICTURE)
