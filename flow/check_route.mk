@@ -2,7 +2,8 @@
 
 ROUTE_RESULTS ?= build/flow/results/ihp-sg13g2/pbc/base
 ROUTE_DEF ?= $(ROUTE_RESULTS)/6_final.def
-ROUTE_SPEF ?= $(ROUTE_RESULTS)/6_final.spef
+ROUTE_SLOW_SPEF ?= $(ROUTE_RESULTS)/6_final_slow.spef
+ROUTE_FAST_SPEF ?= $(ROUTE_RESULTS)/6_final_fast.spef
 ROUTE_DRC_REPORT ?= build/flow/reports/ihp-sg13g2/pbc/base/5_route_drc.rpt
 ROUTE_SDC ?= constraints/func.sdc
 ROUTE_MODE ?= func
@@ -10,7 +11,7 @@ ROUTE_PENDING ?= signoff/pending
 ROUTE_THREADS ?= 4
 ROUTE_CHECK_DIR ?= build/check_route
 
-ROUTE_SETTINGS = ROUTE_DEF=$(ROUTE_DEF) ROUTE_SPEF=$(ROUTE_SPEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+ROUTE_SETTINGS = ROUTE_DEF=$(ROUTE_DEF) ROUTE_SLOW_SPEF=$(ROUTE_SLOW_SPEF) ROUTE_FAST_SPEF=$(ROUTE_FAST_SPEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
   ROUTE_SDC="$(ROUTE_SDC)" ROUTE_MODE=$(ROUTE_MODE) ROUTE_PENDING=$(ROUTE_PENDING) ROUTE_THREADS=$(ROUTE_THREADS)
 ROUTE_TOOL = openroad -exit -no_init flow/check_route.tcl
 

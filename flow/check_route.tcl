@@ -37,7 +37,8 @@ proc elapsed {} {
 }
 
 set def_file [setting ROUTE_DEF]
-set spef_file [setting ROUTE_SPEF]
+set slow_spef [setting ROUTE_SLOW_SPEF]
+set fast_spef [setting ROUTE_FAST_SPEF]
 set drc_report [setting ROUTE_DRC_REPORT]
 set sdc_files [setting ROUTE_SDC]
 set pending_file [setting ROUTE_PENDING]
@@ -352,15 +353,15 @@ run_check "router DRC" {
 }
 
 # parasitics of the routed layout at both corners
-# The flow writes one extraction, so both corners read the same SPEF. Unused SRAM outputs drive nets without loads,
-# which have no parasitics, so only drivers with loads count.
+# The flow writes one extraction and a copy of it for each corner with the capacitance scaled as sign-off scales it.
+# Unused SRAM outputs drive nets without loads, which have no parasitics, so only drivers with loads count.
 set timed 0
 run_check "parasitics" {
-  puts "check_route: reading $spef_file at $slow and $fast"
+  puts "check_route: reading $slow_spef at $slow and $fast_spef at $fast"
   sta::redirect_string_begin
   set code [catch {
-    read_spef -corner $slow $spef_file
-    read_spef -corner $fast $spef_file
+    read_spef -corner $slow $slow_spef
+    read_spef -corner $fast $fast_spef
   } message]
   set text [sta::redirect_string_end]
   puts -nonewline $text

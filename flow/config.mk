@@ -4,7 +4,7 @@ export DESIGN_NAME = pbc
 export PLATFORM = ihp-sg13g2
 
 FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+export PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 export VERILOG_FILES = $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
@@ -67,13 +67,19 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# After detailed routing, slews, setup and hold are repaired again on the extracted wires as sign-off reads them.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_detail_route.tcl
+export ROUTED_SETUP_MARGIN = 0.07
+export ROUTED_HOLD_MARGIN = 0.04
 
 # finishing
 # Decap cells next to some cells break Metal1 spacing, so only fill cells close the rows.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/tools/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # constraints as the flow reads them, also after the clock tree
 export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
