@@ -12,7 +12,7 @@ proc stop {text} {
   exit 1
 }
 
-foreach variable {VIEWS_ODB VIEWS_RULES VIEWS_SPEF} {
+foreach variable {VIEWS_ODB VIEWS_RULES VIEWS_TECH_LEF VIEWS_SPEF} {
   if {![info exists ::env($variable)]} {
     stop "$variable is not set"
   }
@@ -27,7 +27,9 @@ set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREAD
 read_db $::env(VIEWS_ODB)
 say "read $::env(VIEWS_ODB)"
 
-# one extraction with the kit's rules, at typical
+# one extraction with the kit's rules, at typical, with the engine and via resistances that sign-off reads
+source tools/extraction.tcl
+set_signoff_extraction $::env(VIEWS_TECH_LEF)
 extract_parasitics -ext_model_file $::env(VIEWS_RULES)
 say "extracted with [file tail $::env(VIEWS_RULES)]"
 
