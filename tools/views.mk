@@ -90,10 +90,10 @@ $$(VIEWS_$(1))/pbc.v: $$(VIEWS_$(1)_RESULTS)/6_final.odb $$(VIEWS_SCRIPTS)/netli
 	@$$(call views_written,$$@)
 
 # one extraction at typical, scaled copies for the slow and fast corners
-$$(VIEWS_$(1))/pbc_typ.spef: $$(VIEWS_$(1)_RESULTS)/6_final.odb $$(VIEWS_SCRIPTS)/parasitics.tcl
+$$(VIEWS_$(1))/pbc_typ.spef: $$(VIEWS_$(1)_RESULTS)/6_final.odb $$(VIEWS_SCRIPTS)/parasitics.tcl tools/extraction.tcl
 	@echo "views $(1): parasitics of $$<"
 	@mkdir -p $$(VIEWS_$(1)_WORK)
-	VIEWS_ODB=$$< VIEWS_RULES=$$(VIEWS_RULES) VIEWS_SPEF=$$@ $$(VIEWS_PNR) $$(VIEWS_SCRIPTS)/parasitics.tcl 2>&1 \
+	VIEWS_ODB=$$< VIEWS_RULES=$$(VIEWS_RULES) VIEWS_TECH_LEF=$$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef VIEWS_SPEF=$$@ $$(VIEWS_PNR) $$(VIEWS_SCRIPTS)/parasitics.tcl 2>&1 \
 	  | tee $$(VIEWS_$(1)_WORK)/parasitics.log
 	@$$(call views_written,$$@)
 	@sed -n '1,40p' $$@ | grep -qx '\*C_UNIT $$(VIEWS_C_UNIT_typ)' || { echo "views: $$@ has no C_UNIT $$(VIEWS_C_UNIT_typ)"; exit 1; }
