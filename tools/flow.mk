@@ -68,8 +68,8 @@ FLOW_STAGE_SCRIPTS = \
   3_4_place_resized:flow/pre_resize.tcl,flow/reset_tree.tcl \
   4_1_cts:$(subst $(space),$(comma),$(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl)) \
   5_1_grt:$(subst $(space),$(comma),$(wildcard flow/fastroute.tcl flow/pre_global_route.tcl)) \
-  5_2_route:$(subst $(space),$(comma),$(wildcard flow/pre_detail_route.tcl tools/post_detail_route.tcl tools/extraction.tcl)) \
-  6_report:tools/pre_final_report.tcl,flow/final_report.tcl,tools/extraction.tcl
+  5_2_route:$(subst $(space),$(comma),$(wildcard flow/pre_detail_route.tcl tools/post_detail_route.tcl flow/extract.tcl)) \
+  6_report:flow/final_report.tcl,flow/extract.tcl
 space := $(subst ,, )
 comma := ,
 

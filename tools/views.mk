@@ -28,7 +28,6 @@ VIEWS_LIBS_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEWS_C_UNIT_slow = 1.12 PF
 VIEWS_C_UNIT_fast = 0.88 PF
 VIEWS_C_UNIT_typ = 1 PF
-VIEWS_RULES = $(VIEWS_PLATFORM)/rcx_patterns.rules
 VIEWS_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach name,$(VIEWS_SRAM_NAMES),$(VIEWS_SRAM)/lef/$(name).lef)
 
@@ -89,12 +88,11 @@ $$(VIEWS_$(1))/pbc.v: $$(VIEWS_$(1)_RESULTS)/6_final.odb $$(VIEWS_SCRIPTS)/netli
 	VIEWS_ODB=$$< VIEWS_NETLIST=$$@ $$(VIEWS_PNR) $$(VIEWS_SCRIPTS)/netlist.tcl 2>&1 | tee $$(VIEWS_$(1)_WORK)/netlist.log
 	@$$(call views_written,$$@)
 
-# one extraction at typical, scaled copies for the slow and fast corners
-$$(VIEWS_$(1))/pbc_typ.spef: $$(VIEWS_$(1)_RESULTS)/6_final.odb $$(VIEWS_SCRIPTS)/parasitics.tcl tools/extraction.tcl
-	@echo "views $(1): parasitics of $$<"
-	@mkdir -p $$(VIEWS_$(1)_WORK)
-	VIEWS_ODB=$$< VIEWS_RULES=$$(VIEWS_RULES) VIEWS_TECH_LEF=$$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef VIEWS_SPEF=$$@ $$(VIEWS_PNR) $$(VIEWS_SCRIPTS)/parasitics.tcl 2>&1 \
-	  | tee $$(VIEWS_$(1)_WORK)/parasitics.log
+# the flow's final extraction, as sign-off extracts it, and scaled copies for the slow and fast corners
+$$(VIEWS_$(1))/pbc_typ.spef: $$(VIEWS_$(1)_RESULTS)/6_final_rc.spef
+	@echo "views $(1): parasitics from $$<"
+	@mkdir -p $$(@D)
+	cp $$< $$@
 	@$$(call views_written,$$@)
 	@sed -n '1,40p' $$@ | grep -qx '\*C_UNIT $$(VIEWS_C_UNIT_typ)' || { echo "views: $$@ has no C_UNIT $$(VIEWS_C_UNIT_typ)"; exit 1; }
 
