@@ -2,8 +2,8 @@
 
 ROUTE_RESULTS ?= build/flow/results/ihp-sg13g2/pbc/base
 ROUTE_DEF ?= $(ROUTE_RESULTS)/6_final.def
-ROUTE_SLOW_SPEF ?= $(ROUTE_RESULTS)/6_final_slow.spef
-ROUTE_FAST_SPEF ?= $(ROUTE_RESULTS)/6_final_fast.spef
+ROUTE_SLOW_SPEF ?= $(ROUTE_RESULTS)/6_final_rc_slow.spef
+ROUTE_FAST_SPEF ?= $(ROUTE_RESULTS)/6_final_rc_fast.spef
 ROUTE_DRC_REPORT ?= build/flow/reports/ihp-sg13g2/pbc/base/5_route_drc.rpt
 ROUTE_SDC ?= constraints/func.sdc
 ROUTE_MODE ?= func

@@ -78,7 +78,6 @@ export ROUTED_HOLD_MARGIN = 0.04
 # finishing
 # Decap cells next to some cells break Metal1 spacing, so only fill cells close the rows.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/tools/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # constraints as the flow reads them, also after the clock tree

@@ -1,7 +1,7 @@
 # Clock and layout measurements of pbc
 
 MEASURE_DEF ?= build/flow/results/ihp-sg13g2/pbc/base/6_final.def
-MEASURE_SPEF ?= $(MEASURE_DEF:.def=.spef)
+MEASURE_SPEF ?= $(MEASURE_DEF:.def=_rc.spef)
 MEASURE_CELLS ?= build/flow/synth/cell_counts.txt
 MEASURE_LOGS ?= build/flow/logs/ihp-sg13g2/pbc/base
 MEASURE_DIR ?= build/measure
