@@ -160,10 +160,7 @@ VIEWS_TARGETS = views-a views-b views-check-a views-check-b views-check-case \
 $(VIEWS_TARGETS): SHELL := /bin/bash
 $(VIEWS_TARGETS): .SHELLFLAGS := -o pipefail -c
 
-.PHONY: views views-check views-check-case
-views: views-a views-b
-
-views-check: views-check-a views-check-b
+.PHONY: views-check-case
 
 # The check must fail on a copy of A's views with a pin left out of the LEF and the outline changed, half a
 # Liberty file, and constraints that source the sign-off helper.
