@@ -1,10 +1,11 @@
 # Yellowwood-PBC
 
 SIGNOFF_CONFIG := signoff/pbc.toml
+SIGNOFF_CONFIG_B := signoff/pbc_b.toml
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all test model function layout layout-checks early check signoff measure clean
+.PHONY: all test model function layout layout-checks early check signoff measure eco views layout-checks-b clean
 
 all: test
 
@@ -34,10 +35,34 @@ early: flow-placed-def
 # floorplan, pin and scan targets, and the check's own failing case
 check: check-floorplan check-floorplan-case
 
-# full sign-off run and the project's own measurements (outside CI)
+# whole sign-off runs of both revisions, the project's own checks and measurements, and the hand-off views (outside CI)
 signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pbc
 	$(MAKE) --no-print-directory layout-checks measure
+	$(MAKE) --no-print-directory eco-b eco-compare eco-compare-case
+	signoff run $(SIGNOFF_CONFIG_B) -j $(JOBS) --out $(BUILD)/signoff/pbc_b
+	$(MAKE) --no-print-directory layout-checks-b
+	$(MAKE) --no-print-directory views-a views-b views-check-a views-check-b views-check-case
+
+# revision B by ECO on revision A's routed database, and its comparison with A
+eco: flow-finish
+	$(MAKE) --no-print-directory eco-b eco-compare eco-compare-case
+
+# hand-off views of both revisions, each from its routed database
+views: eco
+	$(MAKE) --no-print-directory views-a views-b views-check-a views-check-b views-check-case
+
+# the project's checks on revision B's layout and netlist
+# B keeps A's floorplan and scan chains, so its measurements read A's floorplan log and chain list.
+B_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/pbc/b
+B_SETTINGS = EQUIVALENCE_NETLIST=$(B_RESULTS)/6_final.v EQUIVALENCE_DIR=$(BUILD)/b/equivalence \
+  GATE_NETLIST=$(B_RESULTS)/6_final.v GATE_DIR=$(BUILD)/b/gate \
+  SCAN_NETLIST=$(B_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/b/scan \
+  ROUTE_RESULTS=$(B_RESULTS) ROUTE_DRC_REPORT=$(B_RESULTS)/eco_route_drc.rpt ROUTE_SDC=eco/func_b.sdc \
+  ROUTE_CHECK_DIR=$(BUILD)/b/check_route \
+  MEASURE_DEF=$(B_RESULTS)/6_final.def MEASURE_DIR=$(BUILD)/b/measure
+layout-checks-b:
+	$(MAKE) --no-print-directory $(B_SETTINGS) check-route equivalence gate-sim scan-flush measure-clock measure-layout
 
 # clock, utilization, hold-buffer and IR figures that the sign-off command does not judge, and their failing cases
 measure: flow-finish
@@ -54,3 +79,5 @@ include tools/gate_sim.mk
 include flow/scan.mk
 include flow/check_route.mk
 include flow/measure.mk
+include tools/eco.mk
+include tools/views.mk
