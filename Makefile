@@ -36,11 +36,12 @@ early: flow-placed-def
 check: check-floorplan check-floorplan-case
 
 # whole sign-off runs of both revisions, the project's own checks and measurements, and the hand-off views (outside CI)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures.
 signoff: flow-finish
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pbc
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc
 	$(MAKE) --no-print-directory layout-checks measure
 	$(MAKE) --no-print-directory eco-b eco-compare eco-compare-case
-	signoff run $(SIGNOFF_CONFIG_B) -j $(JOBS) --out $(BUILD)/signoff/pbc_b
+	signoff run $(SIGNOFF_CONFIG_B) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_b
 	$(MAKE) --no-print-directory layout-checks-b
 	$(MAKE) --no-print-directory views-a views-b views-check-a views-check-b views-check-case
 

@@ -14,15 +14,11 @@ foreach name {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
 read_def $::env(PICTURE_DEF)
 
 # layers by view
-# The placed view leaves out the supply grid, so that SRAM rows, channels and logic bands stand apart. The routed view
-# shows the signal layers without the supply nets.
+# Both views leave out the supply grid. The placed view has no signal wires, so SRAM rows, channels and logic bands
+# stand apart. The routed view shows the signal layers.
 set options [list {Nets/Power false} {Nets/Ground false}]
 switch $::env(PICTURE_VIEW) {
-  placed {
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-      lappend options [list Layers/$layer false]
-    }
-  }
+  placed {}
   routed {
     foreach layer {TopMetal1 TopMetal2} {
       lappend options [list Layers/$layer false]

@@ -22,7 +22,8 @@ check-floorplan-case: flow-placed-def
 .PHONY: pictures
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init flow/picture.tcl
 
+# The small picture is scaled down from the large one, since the viewer leaves out cells under a pixel.
 pictures: flow-placed-def flow-final-def
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_VIEW=placed PICTURE_WIDTH=800 PICTURE_FILE=runs/pbc_placed_small.png $(PICTURE)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_VIEW=placed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_placed.png $(PICTURE)
+	convert runs/pbc_placed.png -resize 800x runs/pbc_placed_small.png
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_VIEW=routed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_routed.png $(PICTURE)
