@@ -973,6 +973,8 @@ module pbc_tb;
   bit register_busy;
   bit register_abandon;
   longint register_accesses;
+  realtime request_rise_time;
+  realtime reset_release_time;
   logic previous_ack;
   logic previous_req;
   logic [31:0] previous_rdata;
@@ -981,6 +983,8 @@ module pbc_tb;
     register_busy = 1'b0;
     register_abandon = 1'b0;
     register_accesses = 0;
+    request_rise_time = 0;
+    reset_release_time = 0;
     previous_ack = 1'b0;
     previous_req = 1'b0;
     previous_rdata = '0;
@@ -1041,6 +1045,7 @@ module pbc_tb;
     reg_addr <= #(DRIVE_DELAY) address;
     reg_wdata <= #(DRIVE_DELAY) data;
     reg_req <= #(DRIVE_DELAY) 1'b1;
+    request_rise_time = $realtime + DRIVE_DELAY;
     count = 0;
     do begin
       @(posedge reg_clk);
@@ -1170,6 +1175,23 @@ module pbc_tb;
     #(cycles * reg_period_ns);
     register_abandon = 1'b0;
     reg_rst_n = 1'b1;
+    reset_release_time = $realtime;
+  endtask
+
+  // A write on the idle bus, with reg_req low, is never an access.
+  task automatic idle_bus_write(logic [9:0] address, logic [31:0] data);
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
+  // read that must start in the first reg_clk cycle after a reset ends
+  task automatic first_read_after_reset(logic [9:0] address, output logic [31:0] data, input string what);
+    register_read(address, data);
+    if (request_rise_time < reset_release_time || request_rise_time - reset_release_time > reg_period_ns) begin
+      fail($sformatf("bench: %s: the read started %0.1f ns after the reset ended", what,
+                     request_rise_time - reset_release_time));
+    end
   endtask
 
   task automatic power_on_reset();
@@ -1777,6 +1799,32 @@ module pbc_tb;
     end
     expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after register resets");
 
+    // minimum register reset in each cycle of a read of ID, a write of QUEUE_LIMIT on the idle bus
+    // while in reset, and a read of QUEUE_LIMIT in the first cycle after the reset
+    progress("minimum register reset with an access in the first cycle after it");
+    for (int k = 0; k <= transfer_cycles + 1; k++) begin
+      fork
+        register_read(ADDRESS_ID, early_value);
+      join_none
+      repeat (k + 1) begin
+        @(posedge reg_clk);
+      end
+      #(reg_period_ns * 0.3);
+      fork
+        reg_reset_pulse(4);
+        begin
+          #1;
+          idle_bus_write(ADDRESS_QUEUE_LIMIT, 32'd1000 + 32'(k));
+        end
+      join
+      first_read_after_reset(ADDRESS_QUEUE_LIMIT, value, $sformatf("register reset at cycle %0d of a read", k));
+      if (value !== 32'd262144) begin
+        fail($sformatf("register reset at cycle %0d of a read of ID: the first read after it returned QUEUE_LIMIT %0d, expected 262144",
+                       k, value));
+      end
+    end
+    $display("[%0d] %0d register resets with a read in the first cycle after them", cycle, transfer_cycles + 2);
+
     // core reset at its minimum length in each core_clk cycle of a transfer
     progress("minimum core reset in each cycle of a transfer");
     for (int k = 0; k <= 5 * transfer_cycles + 2; k++) begin
@@ -1813,7 +1861,16 @@ module pbc_tb;
       fork
         core_reset_pulse(16);
         reg_reset_pulse(4);
+        begin
+          #1;
+          idle_bus_write(ADDRESS_QUEUE_LIMIT, 32'd2000 + 32'(k));
+        end
       join
+      first_read_after_reset(ADDRESS_QUEUE_LIMIT, value, $sformatf("both resets at cycle %0d", k));
+      if (value !== 32'd262144) begin
+        fail($sformatf("both resets at cycle %0d of a transfer: QUEUE_LIMIT reads %0d, expected the reset value 262144",
+                       k, value));
+      end
       register_read(ADDRESS_T_INIT, value);
       if (value !== 32'd50000) begin
         fail($sformatf("both resets at cycle %0d of a transfer: T_INIT reads %0d, expected 50000", k, value));
@@ -1992,6 +2049,99 @@ module pbc_tb;
     expect_register(ADDRESS_ECC_UNCORRECTABLE, 32'(expected_uncorrectable), $sformatf("%s: ECC_UNCORRECTABLE", what));
   endtask
 
+  // The flushed header of VOQ (source, o) waits on every output at once, each behind a packet of
+  // another source that the held egress keeps. No output may request the VOQ's next packet before
+  // that header's release, and afterwards every VOQ of every output is served.
+  task automatic flushed_headers_every_output(int source, inout int expected_flush, inout int expected_uncorrectable);
+    int q;
+    longint slot;
+    longint start;
+    longint reads;
+    string what;
+    what = $sformatf("flushed headers of source %0d on every output", source);
+    progress(what);
+    sink_ready_percent = 0;
+
+    // a two-cell packet of another source waits whole in each output's reorder buffer
+    reads = dfi_reads;
+    for (int o = 0; o < 8; o++) begin
+      send_packet((source + 1 + o % 7) % 8, o, 100);
+    end
+    wait_received(5000);
+    start = cycle;
+    while (dfi_reads < reads + 16 && cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+    if (dfi_reads < reads + 16) begin
+      fail($sformatf("%s: %0d of 16 cells of the held packets read", what, dfi_reads - reads));
+    end
+    wait_cycles(100);
+
+    // one-cell packet A of each VOQ with both header halves uncorrectable is flushed behind it
+    for (int o = 0; o < 8; o++) begin
+      q = queue_of(source, o);
+      slot = next_slot(q);
+      inject_cell(q, slot, 0, bit_mask(3, 44));
+      inject_cell(q, slot, 1, bit_mask(21, 70));
+      send_packet(source, o, 48);
+    end
+    wait_received(5000);
+    expected_flush += 8;
+    expected_uncorrectable += 16;
+    wait_header_flush(expected_flush, 3000, $sformatf("%s, first headers", what));
+    for (int o = 0; o < 8; o++) begin
+      model.flush_queue(queue_of(source, o), cycle);
+    end
+
+    // two-cell packet B of each VOQ, also with both halves uncorrectable, waits for A's release
+    for (int o = 0; o < 8; o++) begin
+      q = queue_of(source, o);
+      slot = next_slot(q);
+      inject_cell(q, slot, 0, bit_mask(9, 33));
+      inject_cell(q, slot, 1, bit_mask(0, 65));
+    end
+    reads = dfi_reads;
+    for (int o = 0; o < 8; o++) begin
+      send_packet(source, o, 100);
+    end
+    wait_received(5000);
+    wait_cycles(800);
+    if (dfi_reads != reads) begin
+      fail($sformatf("%s: %0d READ commands while the flushed headers still waited for their release", what,
+                     dfi_reads - reads));
+    end
+    expect_register(ADDRESS_HEADER_FLUSH, 32'(expected_flush), $sformatf("%s, egress held", what));
+    for (int o = 0; o < 8; o++) begin
+      expect_register(ADDRESS_CREDIT + 10'(o), 32'(model.credit_init[o] - 3),
+                      $sformatf("%s: credits of output %0d with three cells in the reorder buffer", what, o));
+    end
+
+    // the egress releases the A headers, and the B headers are flushed in turn
+    sink_ready_percent = 100;
+    expected_flush += 8;
+    expected_uncorrectable += 16;
+    wait_header_flush(expected_flush, 5000, $sformatf("%s, second headers", what));
+    for (int o = 0; o < 8; o++) begin
+      model.flush_queue(queue_of(source, o), cycle);
+    end
+
+    // then every VOQ of every output is served whole and in order
+    for (int o = 0; o < 8; o++) begin
+      for (int s = 0; s < 8; s++) begin
+        send_packet(s, o, random_range(300, 1));
+      end
+      send_packet(source, o, 48);
+    end
+    wait_drain(30000, what);
+    wait_cycles(100);
+    expect_register(ADDRESS_HEADER_FLUSH, 32'(expected_flush), $sformatf("%s, after later packets", what));
+    for (int o = 0; o < 8; o++) begin
+      expect_register(ADDRESS_CREDIT + 10'(o), 32'(model.credit_init[o]),
+                      $sformatf("%s: credits of output %0d once the egress is idle", what, o));
+    end
+    expect_register(ADDRESS_ECC_UNCORRECTABLE, 32'(expected_uncorrectable), $sformatf("%s: ECC_UNCORRECTABLE", what));
+  endtask
+
   // SEC-DED corrections, uncorrectable data and headers, flushes
   task automatic test_ecc();
     logic [31:0] value;
@@ -2159,6 +2309,11 @@ module pbc_tb;
     lone_flushed_header(1, 2, 0, expected_flush, expected_uncorrectable);
     lone_flushed_header(6, 0, 2, expected_flush, expected_uncorrectable);
     lone_flushed_header(5, 6, 3, expected_flush, expected_uncorrectable);
+
+    // the same on every output at once, for every source
+    for (int source = 0; source < 8; source++) begin
+      flushed_headers_every_output(source, expected_flush, expected_uncorrectable);
+    end
     sink_ready_percent = 90;
 
     // oversize packets
@@ -2484,6 +2639,50 @@ module pbc_tb;
     wait_drain(5000, $sformatf("read request with a write push on output %0d", o));
   endtask
 
+  // The write walker pushes the two cells of a packet to banks b and b + 1 in consecutive cycles, and
+  // each descriptor bypasses its bank's empty pending FIFO. With every bank closed by a REFRESH, the
+  // ACTIVATE of bank b therefore comes first, and the path from the packet to it is the same in every bank.
+  task automatic write_path_each_bank();
+    int q;
+    longint slot;
+    longint pushed;
+    longint first;
+    longint second;
+    int path[8];
+    q = queue_of(3, 6);
+    progress("write path through every bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      pad_to_bank(q, bank);
+      wait_received(3000);
+      wait_drain(5000, "write path padding");
+      wait_refresh(3000);
+      wait_cycles(40);
+      slot = next_slot(q);
+      if (slot_bank(slot) != bank) begin
+        fail($sformatf("bench: VOQ %0d slot %0d is in bank %0d, not %0d", q, slot, slot_bank(slot), bank));
+      end
+      start_dfi_log();
+      @(negedge core_clk);
+      pushed = cycle;
+      send_packet(3, 6, 112);
+      wait_logged(COMMAND_ACTIVATE, bank, slot_row(q, slot), -1, 300, first);
+      wait_logged(COMMAND_ACTIVATE, (bank + 1) % 8, slot_row(q, slot + 1), -1, 300, second);
+      dfi_logging = 1'b0;
+      path[bank] = int'(first - pushed);
+      $display("[%0d] write path: ACTIVATE of bank %0d %0d cycles after the packet, of bank %0d %0d cycles after it",
+               cycle, bank, first - pushed, (bank + 1) % 8, second - pushed);
+      if (first < 0 || second < 0) begin
+        fail($sformatf("write path: ACTIVATE of bank %0d or %0d missing", bank, (bank + 1) % 8));
+      end else if (second <= first) begin
+        fail($sformatf("write path: ACTIVATE of bank %0d %0d cycles before bank %0d, whose descriptor was pushed a cycle earlier",
+                       (bank + 1) % 8, first - second, bank));
+      end else if (path[bank] != path[0]) begin
+        fail($sformatf("write path: %0d cycles to the ACTIVATE of bank %0d, %0d to bank 0", path[bank], bank, path[0]));
+      end
+    end
+    wait_drain(5000, "write path through every bank");
+  endtask
+
   task automatic test_latency();
     int latency;
     int worst;
@@ -2550,6 +2749,8 @@ module pbc_tb;
     end
     $display("FIGURE read_request_write_push_cycles %0d", worst);
     wait_drain(20000, "read requests with write pushes");
+
+    write_path_each_bank();
     check_idle("latency");
   endtask
 
@@ -2652,6 +2853,53 @@ module pbc_tb;
     send_packet(6, 5, 2032);
     wait_drain(20000, "after the VOQs emptied");
     check_idle("queue limit");
+
+    every_queue_over_limit();
+  endtask
+
+  // Every VOQ but VOQ 0 holds 33 cells, one over the 32 that QUEUE_LIMIT 320 admits, and VOQ 0 was
+  // the last to be updated, with 2 cells. A packet to each full VOQ must be dropped, while the
+  // occupancy update of VOQ 0 is the one in the queue manager's write port. VOQ 0 still takes one.
+  task automatic every_queue_over_limit();
+    longint drops;
+    progress("every VOQ one cell over its limit");
+    for (int o = 0; o < 8; o++) begin
+      exhaust_credits(o, 7);
+    end
+
+    // 32 cells and then 1 in every VOQ but VOQ 0, then 2 cells in VOQ 0
+    for (int q = 1; q < QUEUES; q++) begin
+      send_packet(q / 8, q % 8, 2032);
+    end
+    for (int q = 1; q < QUEUES; q++) begin
+      send_packet(q / 8, q % 8, 48);
+    end
+    wait_received(40000);
+    send_packet(0, 0, 64);
+    wait_received(2000);
+    wait_cycles(450);
+    for (int q = 1; q < QUEUES; q++) begin
+      if (model.occupancy[q] != 33) begin
+        fail($sformatf("bench: VOQ %0d holds %0d cells, expected 33", q, model.occupancy[q]));
+      end
+    end
+
+    // one packet to each full VOQ, then one to VOQ 0
+    drops = model.drop_full;
+    for (int q = 1; q < QUEUES; q++) begin
+      send_packet(q / 8, q % 8, 48);
+    end
+    send_packet(0, 0, 48);
+    wait_received(5000);
+    if (model.drop_full - drops != QUEUES - 1) begin
+      fail($sformatf("bench: %0d packets to full VOQs judged as drops, expected %0d", model.drop_full - drops, QUEUES - 1));
+    end
+    expect_register(ADDRESS_DROP_FULL, 32'(model.drop_full), "DROP_FULL with every VOQ over its limit");
+    for (int o = 0; o < 8; o++) begin
+      release_credits(o);
+    end
+    wait_drain(60000, "every VOQ over its limit");
+    check_idle("every VOQ over its limit");
   endtask
 
   // A read batch that waits out tRCD after its ACTIVATE hands the bus to a write whose row is open.
