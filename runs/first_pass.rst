@@ -51,10 +51,16 @@ join TopMetal1 directly, and Metal5 carries supply only over the SRAMs.
      - 0 (tightest gcell 113%)
 
 Detailed routing then took 14 to 23 seconds with no violation and no antenna
-fault. Before global routing a diode is placed beside each SRAM pin and each gate
-input that an SRAM output drives (8,160), because the SRAMs' abstracts have no
-antenna values. Antenna repair added 42 more after global routing and 26 after
-detailed routing.
+fault. Before global routing a diode was placed beside each SRAM pin and each gate
+input that an SRAM output drives (8,160), on the belief that the SRAMs' abstracts
+have no antenna values. Antenna repair added 42 more after global routing and 26
+after detailed routing.
+
+Correction: the kit's SRAM abstracts do carry antenna values (ANTENNAGATEAREA on
+314 inputs of the 512x32 and 310 of the 256x32, ANTENNADIFFAREA on the 64 outputs
+of each), so the router's antenna check sees these nets. The blanket diodes were
+removed later, and the router's own repair places the few that its check asks for
+(run record "Revision A closure", Antenna diodes).
 
 Clock tree
 ----------
