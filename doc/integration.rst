@@ -27,6 +27,8 @@ Every figure below names the run that made it.
      - ``make views-a`` on the database of the layout run, 2026-12-23, 4 threads, 1 min 38 s
    * - sign-off run
      - the whole sign-off run of commit ``48d6497`` (``signoff run signoff/pbc.toml``, 2026-12-23, 19:14 to 20:08 UTC), recorded in the run record "First whole sign-off run"
+   * - closing sign-off run
+     - ``make signoff`` from a clean checkout of commit ``81984e1`` (2026-12-24, SIGNOFF PASS), recorded in the run record "Revision A closure". Its layout differs from that of the layout run in placement and routing, with the same pins and outline; the latency and DFI figures below are those of the views run on the earlier layout
 
 Outline and pins
 ----------------
@@ -117,17 +119,17 @@ TopMetal2}`` does this.
      - Value
      - Run
    * - Power at the workload
-     - 143.7 mW (about 120 mA a rail at 1.2 V)
-     - sign-off run
+     - 143.2 mW (about 119 mA a rail at 1.2 V)
+     - closing sign-off run
    * - The block's own static IR drop, worst rail, supply on every TopMetal1 strap
-     - 1.91 mV (0.16% of 1.2 V)
-     - sign-off run
+     - 1.47 mV (0.12% of 1.2 V)
+     - closing sign-off run
    * - Left for the chip's grid, of the 3% per rail
-     - 2.84% (34.1 mV)
-     - from the sign-off run
+     - 2.88% (34.5 mV)
+     - from the closing sign-off run
 
 The drops of the two levels add up, so the chip's grid from its supply to the
-block's TopMetal1 straps may drop at most the 2.84% that the block leaves on each
+block's TopMetal1 straps may drop at most the 2.88% that the block leaves on each
 rail. The specification gives each level 1.5% (Power grid), so the block's own drop
 leaves margin within its share. The block's figure assumes a supply on every strap:
 if your grid leaves straps unconnected, the block's drop grows and the figure no

@@ -496,6 +496,10 @@ so they carry soft placement blockages and about 1,000 crossing wires against ro
 2,700 tracks a row. Bank ``b``'s windows are placed near pending table ``b``, and the
 command selector at the centre of the middle band.
 
+The kit's SRAM abstracts carry antenna values on their pins, so the router's antenna
+check covers the nets at the SRAMs, and antenna diodes are placed only where its
+repair asks for them (73 in the closing run of revision A, 397 um2).
+
 Pin counts: the north edge has 630 pins (48 command and initialization, 290 write data,
 292 read data), the south edge 315 and the west edge 117.
 

@@ -8,7 +8,8 @@ A's routed database. It repairs transitions and hold on the parasitics that sign
 extracts, routes only the nets that it changed, and writes revision B as the flow
 variant ``b`` beside A's ``base``.
 
-The run below started from the routed database of revision A that the flow built at
+The ECO on revision A's closing layout is in `On the closed revision A`_ at the end.
+The runs before it started from the routed database of revision A that the flow built at
 21:53 UTC on 2026-12-23 (last commit then ``16ac585``), copied to a build folder of
 its own. The ECO files were those of this record's commit, on a checkout of
 ``b68c219``.
@@ -253,3 +254,37 @@ What failed or went unchecked
 * DRC, LVS, antenna, routing, placement, grid, IR, crossings, clocks and the
   constraint checks of sign-off were not run on revision B. The router ended the ECO
   with no violation, after four antenna jumpers.
+
+On the closed revision A
+------------------------
+
+``make eco-b eco-compare eco-compare-case FLOW_DIR=build/flow3 FLOW_THREADS=4`` ran at
+commit ``bc90f4e`` (ECO scripts as at ``81984e1``) on the trial layout ``flow3``, whose
+DEF and netlist equal those of A's closing run byte for byte. The ECO now reads the
+flow's own final extraction of A (``6_final_rc``), which is sign-off's, and B's final
+steps extract B the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A against B's limits
+     - B
+   * - Nets over 0.8 ns, slow corner, both modes
+     - 38 (worst 0.948 ns)
+     - 0 (worst 0.707 ns)
+   * - Hold ends under 60 ps, fast corner
+     - 0 (worst +0.040 ns func, +0.065 ns shift)
+     - 0 (worst +0.040 ns func, +0.065 ns shift)
+   * - Worst setup, slow corner
+     - +0.117 ns func, +0.346 ns shift
+     - +0.159 ns func, +0.099 ns shift
+
+The nets over 0.8 ns in A are 21 driven by gates (8 in ``u_scheduler``, 4 in
+``u_ingress``, 4 in ``u_queue``, 3 in ``u_reorder``, 2 in ``u_registers``), 10
+register outputs of the SRAM wrappers (5 in ``u_reorder``, 5 in ``u_staging``), 6 of
+A's own repair buffers and one port. The ECO added 122 cells (transition buffers,
+none for hold), removed none, resized 91 and moved 30 of those, 243 changed instances
+against the 3,000 allowed, and routed 431 nets again. The SRAMs and supply wiring are
+unchanged (``eco-compare``), and the failing case fails on the moved SRAM. B's whole
+sign-off run had not been made on this database when this section was written.

@@ -4,21 +4,22 @@ pbc,bench_packets_per_1000_cycles,59.88
 pbc,bench_read_cycles_per_cell,5.049
 pbc,bench_read_request_cycles,10
 pbc,bench_read_request_turnaround_cycles,14
+pbc,bench_read_request_write_push_cycles,10
 pbc,bench_small_frame_read_cycles_per_cell,8.351
 pbc,bench_small_frame_write_cycles_per_cell,5.155
 pbc,bench_workload_packet_rate_mpps,1.984
 pbc,bench_workload_packets_per_1000_cycles,15.88
 pbc,bench_write_cycles_per_cell,4.935
-pbc,cell_area_um2,2.44303e+06
+pbc,cell_area_um2,2.35403e+06
 pbc,core_area_um2,7.91239e+06
 pbc,die_area_um2,8.06246e+06
 pbc,excepted_endpoints,40912
 pbc,exceptions,16
-pbc,hold_slack_ns,0.025166
+pbc,hold_slack_ns,0.084406
 pbc,max_delays_ns,8
 pbc,period_ns,8
-pbc,power_mw,143.73
-pbc,setup_slack_ns,0.036121
+pbc,power_mw,143.177
+pbc,setup_slack_ns,0.11706
 pbc,synth_cells,108904
 pbc,timed_endpoints,125290
-pbc,wire_length_um,1.00637e+07
+pbc,wire_length_um,9.58395e+06
