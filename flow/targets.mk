@@ -27,3 +27,19 @@ pictures: flow-placed-def flow-final-def
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_VIEW=placed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_placed.png $(PICTURE)
 	convert runs/pbc_placed.png -resize 800x runs/pbc_placed_small.png
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_VIEW=routed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_routed.png $(PICTURE)
+
+# the kit's antenna deck, made stricter (flow/antenna_strict.sh), on each revision's GDS
+# Outside CI and outside make signoff: each run takes over half an hour on one core and about 5 GB.
+.PHONY: antenna-strict antenna-strict-a antenna-strict-b antenna-strict-case
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+antenna-strict: antenna-strict-a antenna-strict-b antenna-strict-case
+antenna-strict-a:
+	flow/antenna_strict.sh $(FLOW_DIR)/results/ihp-sg13g2/pbc/base/6_final.gds pbc $(ANTENNA_DIR)/a
+antenna-strict-b:
+	flow/antenna_strict.sh $(FLOW_DIR)/results/ihp-sg13g2/pbc/b/6_final.gds pbc $(ANTENNA_DIR)/b
+
+# the count must fail on a report with one item and on one that names no rule
+antenna-strict-case:
+	! $(or $(PYTHON_EXE),python3) flow/antenna_count.py tests/cases/antenna_one_item.lyrdb
+	! $(or $(PYTHON_EXE),python3) flow/antenna_count.py tests/cases/antenna_no_rules.lyrdb
+	@echo "antenna-strict-case: failed on the report with an item and on the one without rules, as it must"
