@@ -5,7 +5,8 @@
 # the layer itself reaches. The copy is written into the output folder at run time.
 # usage: flow/antenna_strict.sh GDS TOPCELL OUTDIR
 set -euo pipefail
-gds=$1 top=$2 out=$3
+# absolute paths, since the deck opens its report relative to the GDS's folder
+gds=$(realpath -m "$1") top=$2 out=$(realpath -m "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -s "$gds" || { echo "antenna-strict: $gds is missing or empty"; exit 1; }
 test -s "$deck_dir/antenna.drc" || { echo "antenna-strict: the kit's antenna deck is missing"; exit 1; }
@@ -20,5 +21,7 @@ done
 start=$(date +%s)
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" > "$out/antenna.log" 2>&1 \
   || { echo "antenna-strict: klayout failed, see $out/antenna.log"; exit 1; }
+# KLayout can end with status 0 after an error of the deck
+if grep -q "^ERROR" "$out/antenna.log"; then echo "antenna-strict: the deck stopped with an error, see $out/antenna.log"; exit 1; fi
 echo "antenna-strict: deck ran in $(( $(date +%s) - start )) s"
 ${PYTHON_EXE:-python3} flow/antenna_count.py "$out/antenna.lyrdb"
