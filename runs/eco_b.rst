@@ -8,8 +8,9 @@ A's routed database. It repairs transitions and hold on the parasitics that sign
 extracts, routes only the nets that it changed, and writes revision B as the flow
 variant ``b`` beside A's ``base``.
 
-The ECO on revision A's closing layout is in `On the closed revision A`_ at the end.
-The runs before it started from the routed database of revision A that the flow built at
+The ECO on revision A's closed layout, and revision B's sign-off, are in `Revision B on the
+closed revision A`_ at the end; the sections before it record the first trials. Those
+runs started from the routed database of revision A that the flow built at
 21:53 UTC on 2026-12-23 (last commit then ``16ac585``), copied to a build folder of
 its own. The ECO files were those of this record's commit, on a checkout of
 ``b68c219``.
@@ -255,36 +256,185 @@ What failed or went unchecked
   constraint checks of sign-off were not run on revision B. The router ended the ECO
   with no violation, after four antenna jumpers.
 
-On the closed revision A
-------------------------
+Revision B on the closed revision A
+-----------------------------------
 
-``make eco-b eco-compare eco-compare-case FLOW_DIR=build/flow3 FLOW_THREADS=4`` ran at
-commit ``bc90f4e`` (ECO scripts as at ``81984e1``) on the trial layout ``flow3``, whose
-DEF and netlist equal those of A's closing run byte for byte. The ECO now reads the
-flow's own final extraction of A (``6_final_rc``), which is sign-off's, and B's final
-steps extract B the same way.
+What was run
+~~~~~~~~~~~~
+
+* ECO run: ``make eco`` at commit ``b4a20fe`` on revision A's closed layout as
+  ``make flow-finish`` rebuilt it (its DEF and netlist equal those of a clean checkout
+  of the same commit byte for byte), 8 threads for the flow's steps and 4 for the ECO,
+  2026-12-24 04:15 to 04:22 UTC. The ECO files are those of ``81984e1``.
+* Sign-off run: ``signoff run signoff/pbc_b.toml`` inside the clean-checkout
+  ``make signoff`` of commit ``b4a20fe``, 2026-12-24 07:12 to 08:58 UTC, on a B
+  database equal to the ECO run's byte for byte (DEF and netlist):
+  ``SIGNOFF PASS pbc_b: 29 passed; not applicable: lock, rebuilt, levels, faults,
+  record`` (``runs/signoff_both.rst``). Its figures equal the trial run's below.
+* Trial run: ``signoff run signoff/pbc_b.toml -j 6 --only`` with every check but
+  ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rebuilt``,
+  ``levels``, ``faults`` and ``record``, on the database of the ECO run, 2026-12-24
+  04:24 to 05:27 UTC. Every check that it ran passed except ``goals``, which needs the bench's
+  figures that the run left out.
+* Project checks: ``make layout-checks-b`` on the database of the ECO run (routed-layout
+  check, equivalence of B's netlist with the RTL, four-state netlist simulation, scan
+  flush, clock and layout measurements), all passed.
+
+Revision A against B's limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO times revision A on the flow's final extraction (``6_final_rc``, sign-off's
+commands and cut resistances) with B's constraints, both corners and both modes in one
+session.
+
+* Transition: 38 nets over 0.8 ns at the slow corner, the same in both modes, worst
+  0.948 ns. 21 are driven by gates (8 in ``u_scheduler``, 4 in ``u_ingress``, 4 in
+  ``u_queue``, 3 in ``u_reorder``, 2 in ``u_registers``), 10 by the read-data registers
+  of the SRAM wrappers (5 in ``u_reorder``, 5 in ``u_staging``), 6 by A's own repair
+  buffers, and one is a port's net. No clock, reset, scan enable or SRAM output net is
+  among them.
+* Hold with 60 ps: no end misses at either corner in either mode. The ECO's timer reads
+  the worst at +0.040 ns (func, at ``u_reorder.gen_sram[0].u_sram.u_macro/A_ADDR[3]``)
+  and +0.065 ns (shift, ``u_dfi_read.captured_data[3]``).
+* Setup at the slow corner: +0.117 ns func, +0.346 ns shift.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+``repair_design`` with 12% of the limit in hand found 188 nets to repair, sized 93
+cells and added 122 buffers on 113 nets; setup and hold repair found nothing to do.
+Sign-off's goal counts the change against A's routed database:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - A against B's limits
-     - B
-   * - Nets over 0.8 ns, slow corner, both modes
-     - 38 (worst 0.948 ns)
-     - 0 (worst 0.707 ns)
-   * - Hold ends under 60 ps, fast corner
-     - 0 (worst +0.040 ns func, +0.065 ns shift)
-     - 0 (worst +0.040 ns func, +0.065 ns shift)
-   * - Worst setup, slow corner
-     - +0.117 ns func, +0.346 ns shift
-     - +0.159 ns func, +0.099 ns shift
+   * - Kind
+     - Count
+     - Of which
+   * - added
+     - 122
+     - transition buffers; no hold buffer
+   * - removed
+     - 0
+     -
+   * - resized
+     - 91
+     -
+   * - moved
+     - 30
+     - all among the resized; no cell that kept its size moved
+   * - changed instances
+     - 243
+     - of the 3,000 allowed (sign-off's ``cells_changed``)
 
-The nets over 0.8 ns in A are 21 driven by gates (8 in ``u_scheduler``, 4 in
-``u_ingress``, 4 in ``u_queue``, 3 in ``u_reorder``, 2 in ``u_registers``), 10
-register outputs of the SRAM wrappers (5 in ``u_reorder``, 5 in ``u_staging``), 6 of
-A's own repair buffers and one port. The ECO added 122 cells (transition buffers,
-none for hold), removed none, resized 91 and moved 30 of those, 243 changed instances
-against the 3,000 allowed, and routed 431 nets again. The SRAMs and supply wiring are
-unchanged (``eco-compare``), and the failing case fails on the moved SRAM. B's whole
-sign-off run had not been made on this database when this section was written.
+The router wired 431 nets again and ended with no violation, after five antenna
+jumpers. Two clock leaf nets (``clknet_leaf_808_core_clk`` and
+``clknet_leaf_37_u_scheduler_gen_bank_6__u_read_window__0001_``) have wiring that
+differs from A's, compared net by net in the two DEFs: the router moved short pieces
+of them to make way, although the clock nets were marked dont_touch. Sign-off's frozen
+clock tree check (cells, places and sinks) found no change, and timing includes the
+new wires.
+
+Hold buffers are 1,396 cells of 15,604 um2, all from A's flow, which is 0.66% of B's
+cell area of 2,355,254 um2 (``make layout-checks-b``, layout measurement). Cell area
+grew by 1,225 um2 over A's.
+
+Revision B at sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst slack and transition of revision B, trial run
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold with 60 ps (ns)
+     - Worst transition (ns)
+   * - func
+     - slow
+     - +0.159
+     - +0.190
+     - 0.707 of 0.8
+   * - func
+     - typ
+     - +1.816
+     - +0.113
+     - 0.218 of 0.476
+   * - func
+     - fast
+     - +2.356
+     - +0.064
+     - 0.141 of 0.38
+   * - shift
+     - slow
+     - +0.103
+     - +0.190
+     - 0.707 of 0.8
+   * - shift
+     - typ
+     - +3.168
+     - +0.113
+     - 0.218 of 0.476
+   * - shift
+     - fast
+     - +4.870
+     - +0.064
+     - 0.141 of 0.38
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - A against B's limits (ECO's timer)
+     - B (sign-off)
+   * - Nets over 0.8 ns, slow corner
+     - 38
+     - 0
+   * - Worst transition, slow corner
+     - 0.948 ns
+     - 0.707 ns (``rebuffer11712/A``)
+   * - Worst hold with 60 ps, fast corner
+     - +0.040 ns
+     - +0.064 ns (``dfi_rddata_w0[3]`` to ``u_dfi_read.captured_data[3]``)
+   * - Worst setup, slow corner, func
+     - +0.117 ns
+     - +0.159 ns
+   * - Worst setup, slow corner, shift
+     - +0.346 ns
+     - +0.103 ns (recovery of ``core_rst_n`` at a reorder read-data register)
+   * - Hold buffers, share of cell area
+     - 0.66%
+     - 0.66%
+
+Two figures differ between the ECO's timer and sign-off:
+
+* Hold at the fast corner. On A's database the ECO's timer reads +0.040 ns at an SRAM
+  address pin, where sign-off reads A at +0.084 ns with 40 ps and B at +0.064 ns with
+  60 ps, on a port path. The ECO loads both corners in one session, sign-off one at a
+  time; the ECO's figure is the lower one, so it errs towards more repair, and with
+  ``-hold_missed_only`` it added no buffer.
+* Shift-mode setup fell from +0.341 ns (sign-off, A) to +0.103 ns. The worst path is the
+  raw ``core_rst_n`` input, bounded by its 8 ns ``set_max_delay``, through the test-mode
+  reset bypass (``_2165_``) and the reset tree to a register's RESET_B. The transition
+  repair added one buffer, ``load_slew48860``, behind ``load_slew42724`` on this path,
+  which carries 22 buffers from the pin to the bypass, and the path grew by 0.24 ns.
+  The path is met; a later ECO that touches the reset input should look at it first.
+
+Equivalence of B's netlist with A's final netlist (``equiv``) and with the RTL
+(``rtl``), and the frozen keys (logic, ports, pins, pin order, outline, clock tree, no
+change each) passed at sign-off. The project's own equivalence of B's final netlist
+with the RTL, the comparison of SRAMs and supply wiring with A (unchanged; the failing
+case fails on one SRAM moved), the routed-layout check, the four-state netlist
+simulation and the scan flush of all 17 chains passed.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* B's clock measurement reads A's functional constraints (``constraints/func.sdc``),
+  since it measures clock arrivals alone, which the hold uncertainty does not change.
+* The hold-buffer count takes the buffers named ``hold<n>``; the layout measurement
+  compares it with the count in A's flow logs, as the ECO added no hold buffer.
+* The kit's extra DRC rules and its density rules were not run (sign-off's ``drc``
+  leaves them out over 10,000 cells).
+* Sign-off's ``antenna`` check passed. The stricter antenna deck's result on B's GDS is
+  in ``runs/signoff_both.rst``.

@@ -13,3 +13,4 @@ route_2_adjustments,2026-12-23 15:27,global route,n/a,n/a,n/a,118336,n/a,n/a,100
 route_3_no_core_metal5,2026-12-23 15:41,detailed route,n/a,n/a,n/a,0,0,n/a,100090
 first_pass_e17087b,2026-12-23 17:40,GDS,0.092,0.000,0.019,0,0,2451080,100090
 closure_a,2026-12-24 03:17,signoff,0.117,0.000,0.084,0,0,2354030,100090
+eco_b,2026-12-24 08:58,signoff,0.103,0.000,0.064,0,0,2355254,100090

@@ -23,3 +23,28 @@ pbc,setup_slack_ns,0.11706
 pbc,synth_cells,108904
 pbc,timed_endpoints,125290
 pbc,wire_length_um,9.58395e+06
+pbc_b,bench_packet_rate_mpps,7.484
+pbc_b,bench_packets_per_1000_cycles,59.88
+pbc_b,bench_read_cycles_per_cell,5.049
+pbc_b,bench_read_request_cycles,10
+pbc_b,bench_read_request_turnaround_cycles,14
+pbc_b,bench_read_request_write_push_cycles,10
+pbc_b,bench_small_frame_read_cycles_per_cell,8.351
+pbc_b,bench_small_frame_write_cycles_per_cell,5.155
+pbc_b,bench_workload_packet_rate_mpps,1.984
+pbc_b,bench_workload_packets_per_1000_cycles,15.88
+pbc_b,bench_write_cycles_per_cell,4.935
+pbc_b,cell_area_um2,2.35525e+06
+pbc_b,cells_changed,243
+pbc_b,core_area_um2,7.91239e+06
+pbc_b,die_area_um2,8.06246e+06
+pbc_b,excepted_endpoints,40912
+pbc_b,exceptions,16
+pbc_b,hold_slack_ns,0.064334
+pbc_b,max_delays_ns,8
+pbc_b,period_ns,8
+pbc_b,power_mw,143.192
+pbc_b,setup_slack_ns,0.103364
+pbc_b,synth_cells,136067
+pbc_b,timed_endpoints,125290
+pbc_b,wire_length_um,9.5857e+06
