@@ -22,13 +22,15 @@ Every figure below names the run that made it.
    * - Run
      - What was run
    * - layout run
-     - ``make flow-finish``: the routed layout of revision A from the layout inputs of commit ``48d6497`` (unchanged up to ``e447f24``), with its DEF and scan chain list
+     - ``make flow-finish`` at commit ``b4a20fe``, whose layout inputs are those of ``81984e1``: the closed layout of revision A, with its DEF and scan chain list
+   * - ECO run
+     - ``make eco`` on the database of the layout run: revision B by ECO (``runs/eco_b.rst``)
    * - views run
-     - ``make views-a`` on the database of the layout run, 2026-12-23, 4 threads, 1 min 38 s
-   * - sign-off run
-     - the whole sign-off run of commit ``48d6497`` (``signoff run signoff/pbc.toml``, 2026-12-23, 19:14 to 20:08 UTC), recorded in the run record "First whole sign-off run"
+     - ``make views-a views-b`` on the databases of the layout and ECO runs, 2026-12-24, 4 threads, 2 min a revision
    * - closing sign-off run
-     - ``make signoff`` from a clean checkout of commit ``81984e1`` (2026-12-24, SIGNOFF PASS), recorded in the run record "Revision A closure". Its layout differs from that of the layout run in placement and routing, with the same pins and outline; the latency and DFI figures below are those of the views run on the earlier layout
+     - ``make signoff`` from a clean checkout of commit ``81984e1`` (2026-12-24, SIGNOFF PASS for ``pbc``), recorded in the run record "Revision A closure"
+   * - measure run
+     - ``make measure`` on the layout of the closing sign-off run, recorded in the same run record
 
 Outline and pins
 ----------------
@@ -156,7 +158,7 @@ registers, balance your tree so that the block's clock pin is reached that much
 earlier than your own registers. The figures below are the block's insertion delay
 from an ideal edge at its clock pin, with no driving cell.
 
-.. list-table:: Clock latency, views run
+.. list-table:: Clock latency of revision A, views run
    :header-rows: 1
 
    * - Clock
@@ -165,28 +167,28 @@ from an ideal edge at its clock pin, with no driving cell.
      - Clock tree path of the timing model, min to max
    * - ``core_clk``
      - slow
-     - 2.474 ns
-     - 2.150 to 2.582 ns
+     - 2.447 ns
+     - 2.179 to 2.549 ns
    * - ``core_clk``
      - typ
-     - 1.556 ns
-     - 1.374 to 1.617 ns
+     - 1.571 ns
+     - 1.395 to 1.629 ns
    * - ``core_clk``
      - fast
-     - 1.038 ns
-     - 0.923 to 1.102 ns
+     - 1.065 ns
+     - 0.940 to 1.119 ns
    * - ``reg_clk``
      - slow
-     - 0.569 ns
-     - 0.548 to 0.574 ns
+     - 0.776 ns
+     - 0.767 to 0.784 ns
    * - ``reg_clk``
      - typ
-     - 0.363 ns
-     - 0.351 to 0.366 ns
+     - 0.511 ns
+     - 0.507 to 0.515 ns
    * - ``reg_clk``
      - fast
-     - 0.250 ns
-     - 0.244 to 0.253 ns
+     - 0.361 ns
+     - 0.360 to 0.364 ns
 
 The mean leaves out the SRAMs and clock gates, as sign-off does. The timing model's
 clock tree paths cover every clock pin, SRAMs included, and are given here for a
@@ -239,7 +241,8 @@ Port timing
 
 Every budget counts from the mean arrival of the port's clock at the block's
 registers, as given in `Clocks`_, and every port register lies within 0.10 ns of that
-arrival at both corners (``make measure`` on commit ``48d6497``). The functional constraints give these budgets, with a setup uncertainty
+arrival at both corners: within 0.089 ns at the slow corner and 0.050 ns at the fast one
+(measure run). The functional constraints give these budgets, with a setup uncertainty
 of 0.24 ns and a hold uncertainty of 0.04 ns (0.06 ns in B), a load of 0.020 pF on
 every output and a transition limit of 1.2 ns (0.8 ns in B).
 
@@ -285,18 +288,18 @@ after it, so the PHY gets 2.8 ns to its next capturing edge. The PHY must drive 
 DFI input to its pin at most 3.6 ns after the edge, which leaves the block 4.16 ns,
 and must hold the previous value up to the edge itself.
 
-.. list-table:: DFI margins as built, views run
+.. list-table:: DFI margins of revision A as built, views run
    :header-rows: 1
 
    * - Ports
      - Setup slack, slow corner
      - Hold slack, fast corner
    * - DFI outputs
-     - 3.257 ns
-     - 0.111 ns
+     - 3.685 ns
+     - 0.086 ns
    * - DFI inputs
-     - 2.567 ns
-     - 0.034 ns
+     - 2.832 ns
+     - 0.047 ns
 
 The input hold slack is small, so keep your PHY's outputs to the block from changing
 before the edge at the block's registers, at the fast corner too.
@@ -337,7 +340,7 @@ Fill and density
 ----------------
 
 The rows are closed with filler cells, but the block has no metal, Activ or GatPoly
-fill, and the kit's density rules were not run on it (sign-off run). Fill and density
+fill, and the kit's density rules were not run on it (closing sign-off run). Fill and density
 are left to the chip: run your fill over the block's area on the merged GDS, with the
 block's shapes as keep-out, and check density on the chip.
 
@@ -361,15 +364,48 @@ an ECO on A's routed database.
      - 0.8 ns
    * - Layout
      - the routed layout
-     - an ECO of at most 3,000 added, resized or moved instances on A's routed database
+     - an ECO on A's routed database: 243 instances added, resized or moved, of the 3,000 allowed (ECO run)
    * - Pins, outline, clock tree, SRAM placement, power grid
      - as above
      - the same as A
 
-B's layout and views do not exist yet, so every figure in these notes is A's. Because
-B keeps A's pins, outline and grid, a chip floorplanned and powered with A's abstract
-takes B's views unchanged. Take B's timing models, constraints and clock latency
-from B's own views run, not from these notes.
+The figures in the sections above are A's. Because B keeps A's pins, outline and
+grid, a chip floorplanned and powered with A's abstract takes B's views unchanged.
+B's clock latency and DFI margins differ from A's by a few picoseconds, because the
+ECO's router moved short pieces of clock wire and laid new wires beside clock nets.
+Take B's timing models, constraints and clock latency from B's own views.
+
+.. list-table:: Revision B's clock latency and DFI margins, views run
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Typ corner
+     - Fast corner
+   * - ``core_clk`` mean arrival at the registers
+     - 2.451 ns
+     - 1.574 ns
+     - 1.067 ns
+   * - ``core_clk`` clock tree path of the timing model, min to max
+     - 2.184 to 2.566 ns
+     - 1.397 to 1.637 ns
+     - 0.942 to 1.121 ns
+   * - ``reg_clk`` mean arrival at the registers
+     - 0.776 ns
+     - 0.511 ns
+     - 0.361 ns
+   * - DFI outputs, setup slack (slow) and hold slack with 60 ps (fast)
+     - 3.673 ns
+     -
+     - 0.066 ns
+   * - DFI inputs, setup slack (slow) and hold slack with 60 ps (fast)
+     - 2.832 ns
+     -
+     - 0.027 ns
+
+B's DFI input hold slack at the fast corner, 0.027 ns, is the smallest margin that
+the PHY sees: keep its outputs to the block stable up to the edge at the block's
+registers.
 
 Views
 -----
@@ -388,16 +424,16 @@ fast (1.32 V and -40 C, SRAMs at -55 C) and typ (1.20 V and 25 C).
      - Size
    * - ``pbc.gds``
      - the layout as the flow wrote it, SRAMs merged
-     - 212 MB
+     - 203 MB
    * - ``pbc.lef``
      - abstract: outline, pins on their layers with antenna data, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
      - 0.6 MB
    * - ``pbc.v``
-     - netlist of every cell with a signal pin, the 8,233 antenna diodes included, fill left out
-     - 30 MB
+     - netlist of every cell with a signal pin, the 73 antenna diodes included, fill left out
+     - 29 MB
    * - ``pbc_slow.spef``, ``pbc_typ.spef``, ``pbc_fast.spef``
      - parasitics: one extraction with the kit's rules, with the capacitance unit scaled to 1.12 pF at slow and 0.88 pF at fast
-     - 242 MB each
+     - 167 MB each
    * - ``pbc_slow.lib``, ``pbc_typ.lib``, ``pbc_fast.lib``
      - timing models of the functional mode, each written with its own corner's libraries alone and without driving cells
      - 3.1 MB each
