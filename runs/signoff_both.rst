@@ -18,8 +18,8 @@ B's whole sign-off run, B's project checks, and the hand-off views of both revis
 with their read-back checks. ``--record`` renewed ``runs/signoff.csv``: A's figures
 came out as recorded, and B's were added.
 
-The clone had no ``../shared``, so the ``lock`` check of both runs had nothing to
-compare. Run on the working checkout beside it, ``signoff run signoff/pbc_b.toml
+The clone had no locked files beside it, so the ``lock`` check of both runs had
+nothing to compare. Run on the working checkout beside it, ``signoff run signoff/pbc_b.toml
 --only lock`` passed, with the note that B's configuration includes no locked limits
 file; A's ``lock`` passed there with both items.
 
