@@ -14,3 +14,5 @@ route_3_no_core_metal5,2026-12-23 15:41,detailed route,n/a,n/a,n/a,0,0,n/a,10009
 first_pass_e17087b,2026-12-23 17:40,GDS,0.092,0.000,0.019,0,0,2451080,100090
 closure_a,2026-12-24 03:17,signoff,0.117,0.000,0.084,0,0,2354030,100090
 eco_b,2026-12-24 08:58,signoff,0.103,0.000,0.064,0,0,2355254,100090
+release_1_0_a,2026-12-24 13:55,signoff,0.117,0.000,0.084,0,0,2354030,100090
+release_1_0_b,2026-12-24 16:47,signoff,0.103,0.000,0.064,0,0,2355254,100090
