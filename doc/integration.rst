@@ -435,7 +435,7 @@ fast (1.32 V and -40 C, SRAMs at -55 C) and typ (1.20 V and 25 C).
      - parasitics: one extraction with the kit's rules, with the capacitance unit scaled to 1.12 pF at slow and 0.88 pF at fast
      - 167 MB each
    * - ``pbc_slow.lib``, ``pbc_typ.lib``, ``pbc_fast.lib``
-     - timing models of the functional mode, each written with its own corner's libraries alone and without driving cells
+     - timing models of the functional mode, each written in a session of its own with that corner's libraries alone, and without driving cells
      - 3.1 MB each
    * - ``pbc_func_<corner>.sdc``, ``pbc_shift_<corner>.sdc``
      - constraints for integration, one for each mode and corner
