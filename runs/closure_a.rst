@@ -188,7 +188,8 @@ netlist, rebuilt in the working folder) beside it.
 Project checks on the closing layout (``make layout-checks measure`` in the working
 folder, same DEF): floorplan check and its failing case, routed-layout check
 (setup +0.117 ns, hold +0.085 ns, 0 router violations) and its failing case,
-equivalence of the final netlist with the RTL (eqcheck exit 0 in 53 s) and its
+equivalence of the final netlist with the RTL (the equivalence check's exit status 0
+after 53 s) and its
 failing case, four-state netlist simulation and its failing case, and the scan flush
 of all 17 chains (20,293 flops) and its failing case passed. ``make measure``: ``core_clk`` insertion 2.141 to 2.491 ns with 0.350 ns of
 skew at the slow corner and 1.011 to 1.203 ns with 0.192 ns at the fast one; port

@@ -15,9 +15,12 @@ On 2026-12-23, RTL at commit ``ff33231`` (no uncommitted change under ``rtl/``),
 on 8 pinned threads::
 
     make placed-def                  # synthesis, floorplan, scan swap, grid, placement, DEF
-    laypnr -exit timing.tcl          # estimate_parasitics -placement, report_checks by group
     make early
     make check
+
+Between the first two steps, the layout tool timed the placed database with a short
+script (``estimate_parasitics -placement``, then ``report_checks`` by path group). Its
+command line is in the tools page.
 
 The first run at depth 11 ended at 10:03 UTC, the second at 12:15 UTC, each from
 synthesis through detailed placement in about one minute. Clock tree, routing
