@@ -336,6 +336,15 @@ every port has a budget of 16.0 ns on its own clock. Hold ``scan_en`` and
 signed off, so a capture cycle (``scan_en`` 0 with ``test_mode`` 1) has no timing of
 its own.
 
+Change ``test_mode`` only while both ``core_rst_n`` and ``reg_rst_n`` are asserted.
+``test_mode`` selects between a raw reset input and its synchronized release at the
+reset pins of the register port's access flops, its ``pbc_sync`` stages and the
+flops behind the reset synchronizers. With the resets released, both sides of that
+choice are high, but the selecting gate can pulse low while ``test_mode`` changes and
+reset those flops in part, which can leave a register access half done. With both
+resets asserted, both sides are low and the flops are held in reset whatever the
+gate does. Release the resets after ``test_mode`` has settled, as at power-up.
+
 Fill and density
 ----------------
 
