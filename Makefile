@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/pbc.toml
 SIGNOFF_CONFIG_B := signoff/pbc_b.toml
+SIGNOFF_CONFIG_C := signoff/pbc_c.toml
 BUILD := build
 JOBS ?= 8
 
@@ -18,9 +19,10 @@ test:
 model:
 	bash model/run_models.sh $(BUILD)/model
 
-# testbench, mutants and coverage through the sign-off command
+# testbench, mutants and coverage through the sign-off command, then the locked bench on revision C's configuration
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG_C) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function_c
 
 # the flow through routing and GDS, then the checks of the layout and its netlist
 layout: flow-finish
@@ -82,3 +84,4 @@ include flow/check_route.mk
 include flow/measure.mk
 include tools/eco.mk
 include tools/views.mk
+include tools/flow_c.mk

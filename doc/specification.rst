@@ -569,6 +569,59 @@ kit's stock widths and pitch, which leave a rail segment between two straps well
 its supply fed from the chip's TopMetal2 at every TopMetal1 strap, which leaves the
 rest to the chip's grid.
 
+Clock gating (revision C)
+-------------------------
+
+Revision C is a stepping that cuts the workload power of revision A, 143.2 mW, to
+107 mW or less by clock gating. It keeps A's RTL, function, ports, pin order,
+outline, SRAM placement, power grid and scan chains, meets revision B's limits (hold
+uncertainty 60 ps, transition 0.8 ns), and gets its own synthesis, clock tree and
+routing. Its power is measured on the same workload run, corner and settings as A's.
+
+In A, 14,900 of the 20,293 flops are clocked every cycle whether or not they load.
+About 10,400 of them hold under a load enable, built as a flop with a feedback
+multiplexer, and take 52.7 mW. The other 4,500 load every cycle (SRAM capture,
+pipelines, the DFI ports) and stay ungated in C, because gating them would change
+what they hold. The remaining 5,400 flops sit behind the 16 window gates of the RTL.
+
+In C, synthesis turns each load enable into ``sg13g2_slgcp_1`` clock gates, with at
+most eight registers behind one gate, the kit's fanout limit on clock nets, so that no
+gate needs a tree behind it. Fields that load on one enable share its gates. A trial
+synthesis of A's RTL gave 1,510 gates over 9,731 register bits, with no multiplexer
+kept. The window gates stay as written. Registers whose enable synthesis leaves as a
+multiplexer (sets of one to three bits, mostly per-slot flags) stay as in A.
+
+Each gate's enable comes from registers of the same clock through logic, and the gate
+latches it while the clock is low, so the enable must settle before the rising edge at
+the gate's clock pin. That pin is clocked earlier than the registers behind it by the
+gate's own delay, about 0.25 ns at the slow corner, so an enable path has about the
+period less that delay and the gate's setup. The clock-gating checks are timed in both
+modes at both corners. Every gate's test enable is tied to ``scan_en`` by the layout,
+as for the window gates, so scan shift clocks every flop, and the shift mode holds
+``scan_en`` at 1.
+
+The gates hold no reset. A reset acts on the registers behind a closed gate through
+their asynchronous reset pins, and when it ends, the enables come from registers that
+the same reset has set, so every gate opens or stays closed on a known value at the
+first edge.
+
+Synthesis reads C's functional constraints without the setup bound on the two reset
+inputs, which reach the registers only through the test-mode bypass that the
+functional mode holds off. With that bound in place, synthesis takes every register
+behind a bounded reset as untimed and gates none. Layout and sign-off read C's
+constraints in full.
+
+The tree builder takes ``core_clk`` from the port as in A, with the gates as sinks of
+the main tree and each gate's registers on its own output. It balances the gated
+registers against the ungated ones, so a gate's clock pin arrives about one gate delay
+ahead of the registers. Insertion delay stays at most 3.0 ns and skew at most 0.6 ns
+at both corners, hold buffers under 2% of cell area, and static IR drop under 3% per
+rail at C's power.
+
+Savings are sized from A's per-instance power and each gate's enable duty in the
+workload, and recorded with the first run. Beside the flops, the main tree loses the
+sinks that move behind gates, and the gates add about 2.5 uW each.
+
 Budgets
 -------
 
