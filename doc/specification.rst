@@ -574,9 +574,11 @@ Clock gating (revision C)
 
 Revision C is a stepping that cuts the workload power of revision A, 143.2 mW, to
 107 mW or less by clock gating. It keeps A's RTL, function, ports, pin order,
-outline, SRAM placement, power grid and scan chains, meets revision B's limits (hold
-uncertainty 60 ps, transition 0.8 ns), and gets its own synthesis, clock tree and
-routing. Its power is measured on the same workload run, corner and settings as A's.
+outline, SRAM placement and power grid, and the 17 scan chains with their ports and
+clocks, meets revision B's limits (hold uncertainty 60 ps, transition 0.8 ns), and
+gets its own synthesis, placement, clock tree and routing. The order of the flops in
+each chain follows C's placement, so the scan flush is run on C's own netlist and
+chain list. Power is measured on the same workload run, corner and settings as A's.
 
 In A, 14,900 of the 20,293 flops are clocked every cycle whether or not they load.
 About 10,400 of them hold under a load enable, built as a flop with a feedback
@@ -591,19 +593,27 @@ synthesis of A's RTL gave 1,510 gates over 9,731 register bits, with no multiple
 kept. The window gates stay as written. Registers whose enable synthesis leaves as a
 multiplexer (sets of one to three bits, mostly per-slot flags) stay as in A.
 
-Each gate's enable comes from registers of the same clock through logic, and the gate
-latches it while the clock is low, so the enable must settle before the rising edge at
-the gate's clock pin. That pin is clocked earlier than the registers behind it by the
-gate's own delay, about 0.25 ns at the slow corner, so an enable path has about the
-period less that delay and the gate's setup. The clock-gating checks are timed in both
-modes at both corners. Every gate's test enable is tied to ``scan_en`` by the layout,
-as for the window gates, so scan shift clocks every flop, and the shift mode holds
-``scan_en`` at 1.
+Each gate's enable comes from registers of the same clock through logic (a few from
+registered input ports, such as the credits), and the gate latches it while the clock
+is low, so the enable must settle before the rising edge at the gate's clock pin. That
+pin is clocked earlier than the registers behind it by the gate's own delay, 0.20 to
+0.29 ns at the slow corner. With the source register at the late end of the tree and
+the gate at the early end, 5% OCV, the source's clock-to-output, 240 ps of
+uncertainty and the gate's setup of about 0.22 ns, an enable path has about 6.3 ns for
+its logic. The same enable in A went through a multiplexer's select to a flop's data
+pin with about 6.1 ns, so no path loses time against A. The clock-gating checks are
+timed in both modes at both corners. Every gate's test enable is tied to ``scan_en``
+by the layout, as for the window gates, so scan shift clocks every flop, and the
+shift mode holds ``scan_en`` at 1.
 
 The gates hold no reset. A reset acts on the registers behind a closed gate through
 their asynchronous reset pins, and when it ends, the enables come from registers that
 the same reset has set, so every gate opens or stays closed on a known value at the
 first edge.
+
+The equivalence check proves C's netlists against A's RTL with each gate taken as the
+load enable of its registers, guided by the hints that synthesis writes, and must
+fail on a netlist whose gate enable is moved to another register group.
 
 Synthesis reads C's functional constraints without the setup bound on the two reset
 inputs, which reach the registers only through the test-mode bypass that the
@@ -615,12 +625,15 @@ The tree builder takes ``core_clk`` from the port as in A, with the gates as sin
 the main tree and each gate's registers on its own output. It balances the gated
 registers against the ungated ones, so a gate's clock pin arrives about one gate delay
 ahead of the registers. Insertion delay stays at most 3.0 ns and skew at most 0.6 ns
-at both corners, hold buffers under 2% of cell area, and static IR drop under 3% per
-rail at C's power.
+at both corners, measured as for A over every register and SRAM clock pin of
+``core_clk`` without derates, with the derated spread reported beside it. Hold
+buffers stay under 2% of cell area, and static IR drop within the block's share of
+1.5% per rail (Power grid) at C's power.
 
 Savings are sized from A's per-instance power and each gate's enable duty in the
 workload, and recorded with the first run. Beside the flops, the main tree loses the
-sinks that move behind gates, and the gates add about 2.5 uW each.
+sinks that move behind gates, and the gates add their own power: 2.7 uW closed and
+4.6 uW open at the typical corner, from the kit's Liberty.
 
 Budgets
 -------
