@@ -8,3 +8,6 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func_c.sdc
 
 # scan swap, then the clock gates' test enables
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)/clock_gates_c.tcl
+
+# scan stitching, with the scan_en tree sized for the transition limit of 0.8 ns
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_c.tcl

@@ -45,9 +45,11 @@ antenna-strict-case:
 	@echo "antenna-strict-case: failed on the report with an item and on the one without rules, as it must"
 
 # sign-off's DRC with the kit's extra rules on each revision's GDS, from a copy of its configuration with the switch on
-# Outside CI and outside make signoff: a release run of over 10,000 cells leaves the extra rules out.
+# Outside CI and outside make signoff: a release run of over 10,000 cells leaves the extra rules out. Each rule table
+# runs in a KLayout process of 4 to 7 GB, so two jobs at a time keep one run near 15 GB.
 .PHONY: drc-extra drc-extra-a drc-extra-b
 DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
+DRC_EXTRA_JOBS ?= 2
 DRC_EXTRA_CONFIG_a = $(SIGNOFF_CONFIG)
 DRC_EXTRA_CONFIG_b = $(SIGNOFF_CONFIG_B)
 drc-extra: drc-extra-a drc-extra-b
@@ -55,4 +57,4 @@ drc-extra-a drc-extra-b: drc-extra-%:
 	mkdir -p $(DRC_EXTRA_DIR)/$*
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG_$*) > $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*))
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*))
-	signoff run $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*)) -j 4 --only drc --out $(BUILD)/signoff/drc_extra_$*
+	signoff run $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*)) -j $(DRC_EXTRA_JOBS) --only drc --out $(BUILD)/signoff/drc_extra_$*
