@@ -24,7 +24,8 @@ EQUIVALENCE_REMOVE_SCAN_OUT = perl -0777 -pe \
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real path
 # of the check folder and reads the reference and the netlist from in/ below it. The reference is written
 # anew each time, in about a second, so that it follows the RTL and SYNTH_PARAMETERS.
-# $(1) check folder, $(2) netlist, $(3) sed script that edits the netlist, or empty, $(4) expected exit code
+# $(1) check folder, $(2) netlist, $(3) sed script that edits the netlist, or empty, $(4) expected exit code,
+# $(5) folder of synthesis hints for a netlist with inferred clock gates, or empty
 define equivalence_check
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -44,6 +45,7 @@ define equivalence_check
 	$(if $(3),@cmp -s $(1)/in/unedited.v $(1)/in/pbc.v && { echo "equivalence: $(3) changed nothing"; exit 1; }; rm $(1)/in/unedited.v)
 
 	@echo "equivalence: job for core_clk and reg_clk, scan_en and test_mode held at 0"
+	$(if $(5),@echo "equivalence: clock gates read as enables and hints taken from $(5)")
 	@libs=$$(for lib in $(EQUIVALENCE_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done) && { \
 	  echo "input_paths:"; \
 	  echo "  - ['in/pbc_ref.v', 'in/pbc_ref.v.boxes']"; \
@@ -57,12 +59,15 @@ define equivalence_check
 	  echo "clock: ['core_clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "threads: $(EQUIVALENCE_THREADS)"; \
+	  $(if $(5),echo "clock_gates: as_enables"; echo "hints: ['$$(readlink -f $(5))']"; )echo "threads: $(EQUIVALENCE_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "report_json: report.json"; \
 	  echo "trace_vcd: difference.vcd"; \
 	} > $(1)/job.yaml
+	$(if $(5),@test -s $(5)/hints.lec || { echo "equivalence: no hints in $(5)"; exit 1; })
+	$(if $(5),@sed -n 's/^# the job needs //p' $(5)/hints.lec | while read -r key; do \
+	  grep -qxF "$$key" $(1)/job.yaml || { echo "equivalence: the hints need $$key in the job"; exit 1; }; done)
 
 	@echo "equivalence: proving, at most $(EQUIVALENCE_WALL_S) s"
 	@cd "$$(readlink -f $(1))" && start=$$(date +%s) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
@@ -82,3 +87,25 @@ equivalence:
 equivalence-case:
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/case,$(EQUIVALENCE_NETLIST),tests/cases/equivalence_inverted_input.sed,1)
 	@echo "equivalence: the inverted input was found, as expected"
+
+# Revision C
+
+# C's netlist, by default the synthesized one, and the hints of C's synthesis
+# The layout's netlist takes the same hints: eqcheck trusts nothing in them, and they only guide its search.
+EQUIVALENCE_C_NETLIST ?= $(C_SYNTH_NETLIST)
+EQUIVALENCE_C_HINTS ?= $(C_SYNTH_DIR)/hints
+EQUIVALENCE_C_DIR ?= build/c/equivalence
+EQUIVALENCE_C_WALL_S ?= 1200
+
+.PHONY: equivalence-c equivalence-c-case
+equivalence-c equivalence-c-case: EQUIVALENCE_WALL_S = $(EQUIVALENCE_C_WALL_S)
+
+# C's netlist against the RTL, with its clock gates taken as enables
+equivalence-c:
+	$(call equivalence_check,$(EQUIVALENCE_C_DIR)/netlist,$(EQUIVALENCE_C_NETLIST),,0,$(EQUIVALENCE_C_HINTS))
+	@echo "equivalence: PASS $(EQUIVALENCE_C_NETLIST)"
+
+# the same check must find a clock gate moved to another enable
+equivalence-c-case:
+	$(call equivalence_check,$(EQUIVALENCE_C_DIR)/case,$(EQUIVALENCE_C_NETLIST),tests/cases/equivalence_c_moved_gate.sed,1,$(EQUIVALENCE_C_HINTS))
+	@echo "equivalence: the moved clock gate enable was found, as expected"

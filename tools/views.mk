@@ -13,6 +13,14 @@ VIEWS_SDC_A_shift ?= constraints/shift.sdc
 VIEWS_VARIANT_B ?= b
 VIEWS_SDC_B_func ?= eco/func_b.sdc
 VIEWS_SDC_B_shift ?= eco/shift_b.sdc
+VIEWS_VARIANT_C ?= c
+VIEWS_SDC_C_func ?= constraints/func_c.sdc
+VIEWS_SDC_C_shift ?= constraints/shift_c.sdc
+
+# flow folders: A and B share one, C has its own
+VIEWS_FLOW_A ?= $(FLOW_DIR)
+VIEWS_FLOW_B ?= $(FLOW_DIR)
+VIEWS_FLOW_C ?= $(C_FLOW_DIR)
 
 # corners: the libraries of each, and the capacitance unit of its copy of the one extraction
 VIEWS_CORNERS = slow fast typ
@@ -44,11 +52,11 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views_written = test -s $(1) || { echo "views: $(1) is missing or empty"; rm -f $(1); exit 1; }
 
 # views of one revision
-# $(1) revision, A or B, $(2) the same in the target names, a or b
+# $(1) revision, A, B or C, $(2) the same in the target names, a, b or c
 define views_revision
 VIEWS_$(1) = $$(VIEWS_DIR)/$(1)
 VIEWS_$(1)_WORK = $$(VIEWS_DIR)/$(1)/work
-VIEWS_$(1)_RESULTS = $$(FLOW_DIR)/results/ihp-sg13g2/pbc/$$(VIEWS_VARIANT_$(1))
+VIEWS_$(1)_RESULTS = $$(VIEWS_FLOW_$(1))/results/ihp-sg13g2/pbc/$$(VIEWS_VARIANT_$(1))
 VIEWS_$(1)_WORK_FILES = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
   $$(VIEWS_$(1)_WORK)/$$(mode)_$$(corner).timer.sdc $$(VIEWS_$(1)_WORK)/$$(mode)_$$(corner).latency))
 VIEWS_$(1)_FILES = $$(addprefix $$(VIEWS_$(1))/,pbc.gds pbc.lef pbc.v \
@@ -154,9 +162,10 @@ views_check_gds = $(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/check_gds.py $(1) $(2)
 
 $(eval $(call views_revision,A,a))
 $(eval $(call views_revision,B,b))
+$(eval $(call views_revision,C,c))
 
-VIEWS_TARGETS = views-a views-b views-check-a views-check-b views-check-case \
-  $(VIEWS_A_FILES) $(VIEWS_A_WORK_FILES) $(VIEWS_B_FILES) $(VIEWS_B_WORK_FILES)
+VIEWS_TARGETS = views-a views-b views-c views-check-a views-check-b views-check-c views-check-case \
+  $(VIEWS_A_FILES) $(VIEWS_A_WORK_FILES) $(VIEWS_B_FILES) $(VIEWS_B_WORK_FILES) $(VIEWS_C_FILES) $(VIEWS_C_WORK_FILES)
 $(VIEWS_TARGETS): SHELL := /bin/bash
 $(VIEWS_TARGETS): .SHELLFLAGS := -o pipefail -c
 
