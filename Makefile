@@ -37,23 +37,42 @@ early: flow-placed-def
 # floorplan, pin and scan targets, and the check's own failing case
 check: check-floorplan check-floorplan-case
 
-# whole sign-off runs of both revisions, the project's own checks and measurements, and the hand-off views (outside CI)
+# whole sign-off runs of the three revisions, the project's own checks and measurements, and the hand-off views
+# (outside CI)
+# A's and C's flows run side by side on their own cores. One whole run peaks near 13 GB, so two run at a time: A's and
+# C's beside B's ECO, then B's beside the project's checks of A and C and the views of A and C.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures.
-signoff: flow-finish
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc
-	$(MAKE) --no-print-directory layout-checks measure
-	$(MAKE) --no-print-directory eco-b eco-compare eco-compare-case
-	signoff run $(SIGNOFF_CONFIG_B) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_b
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff-a signoff-b signoff-c checks-a checks-c
+signoff:
+	$(MAKE) --no-print-directory -j 2 flow-finish flow-c-finish C_FLOW_CPUS=8-14 C_FLOW_THREADS=7
+	$(MAKE) --no-print-directory -j 3 signoff-a signoff-c eco
+	$(MAKE) --no-print-directory -j 5 signoff-b checks-a checks-c views-a views-c
+	$(MAKE) --no-print-directory views-b views-check-a views-check-b views-check-c views-check-case
+
+signoff-a:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc
+
+signoff-b:
+	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_b
 	$(MAKE) --no-print-directory layout-checks-b
-	$(MAKE) --no-print-directory views-a views-b views-check-a views-check-b views-check-case
+
+signoff-c:
+	signoff run $(SIGNOFF_CONFIG_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_c
+
+checks-a:
+	$(MAKE) --no-print-directory layout-checks measure
+
+checks-c:
+	$(MAKE) --no-print-directory layout-checks-c c-compare c-compare-case
 
 # revision B by ECO on revision A's routed database, and its comparison with A
 eco: flow-finish
 	$(MAKE) --no-print-directory eco-b eco-compare eco-compare-case
 
-# hand-off views of both revisions, each from its routed database
-views: eco
-	$(MAKE) --no-print-directory views-a views-b views-check-a views-check-b views-check-case
+# hand-off views of the three revisions, each from its routed database
+views: eco flow-c-finish
+	$(MAKE) --no-print-directory views-a views-b views-c views-check-a views-check-b views-check-c views-check-case
 
 # the project's checks on revision B's layout and netlist
 # B keeps A's floorplan and scan chains, so its measurements read A's floorplan log and chain list.
@@ -67,12 +86,45 @@ B_SETTINGS = EQUIVALENCE_NETLIST=$(B_RESULTS)/6_final.v EQUIVALENCE_DIR=$(BUILD)
 layout-checks-b:
 	$(MAKE) --no-print-directory $(B_SETTINGS) check-route equivalence gate-sim scan-flush measure-clock measure-layout
 
+# the project's checks on revision C's layout and netlist
+# C has a layout, scan chains and flow logs of its own. Its netlist is proved with the hints of C's synthesis. C keeps
+# A's outline, so the starting utilization is measured with the synthesized area that set it, A's.
+.PHONY: layout-checks-c c-compare c-compare-case
+C_RESULTS ?= $(C_ORFS_RESULTS)
+C_SETTINGS = EQUIVALENCE_C_NETLIST=$(C_RESULTS)/6_final.v EQUIVALENCE_C_DIR=$(BUILD)/c/equivalence \
+  GATE_NETLIST=$(C_RESULTS)/6_final.v GATE_DIR=$(BUILD)/c/gate \
+  SCAN_NETLIST=$(C_RESULTS)/6_final.v SCAN_CHAINS=$(C_RESULTS)/scan_chains.txt SCAN_DIR=$(BUILD)/c/scan \
+  ROUTE_RESULTS=$(C_RESULTS) ROUTE_DRC_REPORT=$(C_ORFS_WORK)/reports/ihp-sg13g2/pbc/c/5_route_drc.rpt \
+  ROUTE_SDC=constraints/func_c.sdc ROUTE_CHECK_DIR=$(BUILD)/c/check_route \
+  MEASURE_DEF=$(C_RESULTS)/6_final.def MEASURE_LOGS=$(C_ORFS_LOGS) MEASURE_DIR=$(BUILD)/c/measure
+layout-checks-c:
+	$(MAKE) --no-print-directory $(C_SETTINGS) check-route equivalence-c gate-sim scan-flush measure-clock measure-layout
+
+# SRAMs and supply wiring of revision C against revision A, and the comparison's failing case
+# C is laid out on A's floorplan and grid, so both must match A's exactly.
+C_COMPARE_DEF ?= $(C_RESULTS)/6_final.def
+C_COMPARE_DIR = $(BUILD)/c/compare
+c-compare c-compare-case: SHELL := /bin/bash
+c-compare c-compare-case: .SHELLFLAGS := -o pipefail -c
+
+# The DEFs are read in the recipes, since the flow's folders are named in the files included below.
+c-compare:
+	mkdir -p $(C_COMPARE_DIR)
+	python3 eco/compare_layout.py $(ECO_A)/6_final.def $(C_COMPARE_DEF) 2>&1 | tee $(C_COMPARE_DIR)/compare.log
+
+c-compare-case:
+	mkdir -p $(C_COMPARE_DIR)
+	awk -f eco/move_sram.awk $(C_COMPARE_DEF) > $(C_COMPARE_DIR)/moved_sram.def
+	! python3 eco/compare_layout.py $(ECO_A)/6_final.def $(C_COMPARE_DIR)/moved_sram.def 2>&1 | tee $(C_COMPARE_DIR)/compare_case.log
+	grep -q "FAIL u_.*u_macro" $(C_COMPARE_DIR)/compare_case.log
+	@echo "c-compare-case: failed on the moved SRAM, as it must"
+
 # clock, utilization, hold-buffer and IR figures that the sign-off command does not judge, and their failing cases
 measure: flow-finish
 	$(MAKE) --no-print-directory measure-clock measure-layout measure-clock-case measure-layout-case
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/flow_c $(BUILD)/signoff
 
 # synthesis and layout
 include tools/flow.mk
@@ -83,5 +135,6 @@ include flow/scan.mk
 include flow/check_route.mk
 include flow/measure.mk
 include tools/eco.mk
-include tools/views.mk
 include tools/flow_c.mk
+include tools/views.mk
+include flow/power.mk
