@@ -87,3 +87,31 @@ power-sizing-c-case: $(POWER_SIM)/counts.txt
 	  > $(POWER_C_DIR)/case/sizing.log 2>&1
 	grep "cannot read the instance line" $(POWER_C_DIR)/case/sizing.log
 	@echo "power: the cut instance file fails as expected"
+
+# Measured power of revisions A and C
+
+POWER_C_INSTANCES ?= $(BUILD)/signoff/pbc_c/power/instances.tsv
+POWER_C_FINAL ?= $(C_ORFS_RESULTS)/6_final.v
+POWER_COMPARE_DIR = $(POWER_C_DIR)/compare
+POWER_COMPARE = $(POWER_PIN) $(POWER_PYTHON) flow/power_compare.py --instances-a $(POWER_A_INSTANCES) \
+  --netlist-a $(POWER_A_NETLIST) --netlist-c $(POWER_C_FINAL) --models $(POWER_CELL_MODELS)
+
+# the sizing's duties and estimate, from its run just before
+POWER_COMPARE_SIZING = --synthesized-c $(POWER_C_NETLIST) --terms $(POWER_C_DIR)/probe/terms.tsv \
+  --counts $(POWER_SIM)/counts.txt --estimate $(POWER_C_DIR)/estimate.tsv
+
+.PHONY: power-compare-c power-compare-c-case
+
+# classes, units and gate groups of both revisions, and the estimate against the measurement
+power-compare-c: power-sizing-c
+	$(POWER_COMPARE) $(POWER_COMPARE_SIZING) --instances-c $(POWER_C_INSTANCES) --out $(POWER_COMPARE_DIR)
+
+# The comparison must refuse C's instance power with one total doubled, as its parts no longer add up to it.
+power-compare-c-case: $(POWER_SIM)/cells.v
+	mkdir -p $(POWER_COMPARE_DIR)/case
+	awk 'BEGIN { FS = OFS = "\t" } !done && $$1 ~ /clockgate/ { $$6 = 2 * $$6; done = 1 } { print }' \
+	  $(POWER_C_INSTANCES) > $(POWER_COMPARE_DIR)/case/instances.tsv
+	! $(POWER_COMPARE) --instances-c $(POWER_COMPARE_DIR)/case/instances.tsv --out $(POWER_COMPARE_DIR)/case \
+	  > $(POWER_COMPARE_DIR)/case/compare.log 2>&1
+	grep "add up to .*, not its total" $(POWER_COMPARE_DIR)/case/compare.log
+	@echo "power: the instance file with a doubled total fails as expected"

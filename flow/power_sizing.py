@@ -3,14 +3,13 @@
 
 import argparse
 import collections
-import math
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import power_netlist as netlist_reader
 from power_netlist import fail
+from power_tables import pattern, read_duties, read_instances, register_of, unit_of
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--netlist-c', required=True)
@@ -33,74 +32,9 @@ def progress(message):
     print(f'power sizing: {message}', flush=True)
 
 
-def unit_of(name):
-    head = name.split('.', 1)[0]
-    if head != name and head.startswith('u_'):
-        return head
-    return 'top'
-
-
-# register and bit of a flop, without the mapper's suffix
-def register_of(name):
-    name = re.sub(r'\$_[A-Z0-9]+_[A-Z0-9_]*$', '', name)
-    match = re.fullmatch(r'(.*)\[(\d+)\]', name)
-    if match:
-        return match.group(1), int(match.group(2))
-    return name, None
-
-
-def ranges(bits):
-    runs = []
-    for bit in sorted(bits, reverse=True):
-        if runs and runs[-1][1] == bit + 1:
-            runs[-1][1] = bit
-        else:
-            runs.append([bit, bit])
-    return ','.join(f'{high}:{low}' if high != low else f'{high}' for high, low in runs)
-
-
-# readable register names of a set of flops, such as tail[1215:1197]
-def pattern(names, unit=None, limit=3):
-    registers = collections.OrderedDict()
-    for name in sorted(names, key=lambda item: (register_of(item)[0], register_of(item)[1] or 0)):
-        register, bit = register_of(name)
-        if unit and register.startswith(unit + '.'):
-            register = register[len(unit) + 1:]
-        registers.setdefault(register, []).append(bit)
-    parts = []
-    for register, bits in registers.items():
-        numbered = [bit for bit in bits if bit is not None]
-        parts.append(f'{register}[{ranges(numbered)}]' if numbered else register)
-    if len(parts) > limit:
-        return ' '.join(parts[:limit]) + f' +{len(parts) - limit} more'
-    return ' '.join(parts)
-
-
 # power of every instance of revision A
 progress(f'reading {arguments.instances}')
-power = {}
-with open(arguments.instances) as table:
-    header = table.readline().rstrip('\n').split('\t')
-    expected = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
-    if header != expected:
-        fail(f'{arguments.instances}: header is {header}, not {expected}')
-    for number, line in enumerate(table, start=2):
-        fields = line.rstrip('\n').split('\t')
-        try:
-            if len(fields) != 6 or not line.endswith('\n'):
-                raise ValueError
-            internal, switching, leakage, total = (float(field) for field in fields[2:])
-            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
-                raise ValueError
-        except ValueError:
-            fail(f'{arguments.instances}:{number}: cannot read the instance line: {line.rstrip()[:160]}')
-        name = fields[0].replace('/', '.')
-        if name in power:
-            fail(f'{arguments.instances}:{number}: instance {name} appears twice')
-        power[name] = (fields[1], internal, total)
-if not power:
-    fail(f'{arguments.instances} has no instance')
-total_a = sum(entry[2] for entry in power.values())
+power, total_a = read_instances(arguments.instances)
 progress(f'{len(power)} instances, {total_a * 1e3:.1f} mW in revision A')
 
 # netlists
@@ -114,43 +48,11 @@ netlist_c = netlist_reader.Netlist(arguments.netlist_c, directions)
 def watts(name):
     if name not in power:
         fail(f'instance {name} has no power in {arguments.instances}')
-    return power[name][2]
+    return power[name].total
 
 
 # duty counts of the workload
-terms = {}
-kinds = {}
-with open(arguments.terms) as table:
-    if table.readline().rstrip('\n') != 'index\tkind\tterm':
-        fail(f'{arguments.terms}: unexpected header')
-    for number, line in enumerate(table, start=2):
-        fields = line.rstrip('\n').split('\t')
-        if len(fields) != 3 or not fields[0].isdigit():
-            fail(f'{arguments.terms}:{number}: cannot read {line.rstrip()}')
-        terms[fields[2]] = int(fields[0])
-        kinds[int(fields[0])] = fields[1]
-
-counts = {}
-edges = None
-reset_edges = None
-finished = None
-with open(arguments.counts) as table:
-    for number, line in enumerate(table, start=1):
-        fields = line.split()
-        if len(fields) == 2 and fields[0] == 'edges' and fields[1].isdigit():
-            edges = int(fields[1])
-        elif len(fields) == 2 and fields[0] == 'reset_edges' and fields[1].isdigit():
-            reset_edges = int(fields[1])
-        elif len(fields) == 3 and fields[0] == 'term' and fields[1].isdigit() and fields[2].isdigit():
-            counts[int(fields[1])] = int(fields[2])
-        elif len(fields) == 2 and fields[0] == 'end' and fields[1].isdigit():
-            finished = int(fields[1])
-        else:
-            fail(f'{arguments.counts}:{number}: cannot read {line.rstrip()}')
-if not edges or reset_edges is None or finished != len(terms) or len(counts) != len(terms):
-    fail(f'{arguments.counts} is incomplete: {len(counts)} of {len(terms)} terms, edges {edges}, end {finished}')
-if any(count > edges for count in counts.values()):
-    fail(f'{arguments.counts} counts a term on more than its {edges} edges')
+terms, kinds, counts, edges, reset_edges = read_duties(arguments.terms, arguments.counts)
 progress(f'{edges} core_clk edges in the workload, {reset_edges} of them in reset')
 
 # The layout ties the test enables to scan_en, which the workload holds low.
@@ -228,7 +130,7 @@ for instance, pin in register_sinks:
     flop_domain_a[instance] = 'reg_clk'
 
 class_a = {}
-for name, (cell, _, _) in power.items():
+for name, (cell, *_) in power.items():
     if name not in netlist_a.cells:
         class_a[name] = 'physical cells'
     elif netlist_reader.is_flop(cell):
@@ -295,7 +197,7 @@ for (gate_net, outer), group in groups.items():
         if name not in power:
             fail(f'{what}: no power in revision A for its flop {name}')
     flop_watts = sum(watts(name) for name in flops)
-    flop_internal = sum(power[name][1] for name in flops)
+    flop_internal = sum(power[name].internal for name in flops)
     gate_edges = enabled([gates[0]], what)
     gate_duty = gate_edges / edges
     clock_duty = enabled(list(outer) + [gates[0]], what) / edges
@@ -345,7 +247,7 @@ sram_rows = []
 for name, cell in sorted(netlist_c.cells.items()):
     if not netlist_reader.is_sram(cell):
         continue
-    row = {'name': name, 'watts': power[name][2] if name in power else float('nan')}
+    row = {'name': name, 'watts': power[name].total if name in power else float('nan')}
     for port, select, access in (('write', 'A_MEN', 'A_WEN'), ('read', 'B_MEN', 'B_REN')):
         select_net = netlist_c.net(name, select)
         access_net = netlist_c.net(name, access)
@@ -377,7 +279,7 @@ def account(table, key, before, after, count=1):
     entry[2] += after
 
 
-for name, (cell, _, total) in power.items():
+for name, (cell, *_, total) in power.items():
     kind = class_a[name]
     if kind.startswith('flops'):
         kind = class_c.get(name)
@@ -506,5 +408,11 @@ for file_name, table in (('ungated.tsv', ungated_rows), ('every_cycle.tsv', ever
         for row in table:
             output.write(f'{row["unit"]}\t{row["pattern"]}\t{row["flops"]}\t{row["watts"]:.6e}\n')
 
+# estimate by class, for the comparison with the measured layout
+with open(os.path.join(arguments.out, 'estimate.tsv'), 'w') as output:
+    output.write('class\tcells\ta_w\tc_w\n')
+    for kind, (count, before, after) in by_class.items():
+        output.write(f'{kind}\t{count}\t{before:.9e}\t{after:.9e}\n')
+
 print(report, end='')
-progress(f'wrote {arguments.out}/sizing.txt, groups.tsv, ungated.tsv and every_cycle.tsv')
+progress(f'wrote {arguments.out}/sizing.txt, groups.tsv, ungated.tsv, every_cycle.tsv and estimate.tsv')
