@@ -11,3 +11,6 @@ export PRE_PDN_TCL = $(FLOW_SCRIPTS)/clock_gates_c.tcl
 
 # scan stitching, with the scan_en tree sized for the transition limit of 0.8 ns
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_c.tcl
+
+# legalization and reset trees, then the scan enables of the cells that the reset tree moved
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize_c.tcl
