@@ -348,3 +348,80 @@ and setup at the slow corner was met at every endpoint, the 16 gate enables
 included, with 0.184 ns to spare. The first full pass also measured the skew of K3
 (0.40 ns at the slow corner) and the port registers of K5 (within 0.11 ns of the
 mean).
+
+Review of revision C
+--------------------
+
+Revision C's clock gating changes the clocking, so its plan (specification, Clock
+gating (revision C)) was reviewed in the same way as the first plan, from the
+requirements, the specification and C's limits alone. The reviewer worked five cases
+through it with figures from the kit's Liberty files: an enable path at the slow
+corner with its gate near the root of the tree, scan shift through gated flops, a
+reset while gates are closed, hold at gated flops at the fast corner with 60 ps of
+uncertainty, and insertion delay with one more level of gates. An earlier reading of
+the revision's first outline gave C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A minimum of eight flops for a gate leaves the goal out of reach. Gating every enabled group saves at most about 48 mW of flop power, and 12 mW of that lies in groups under eight flops, so about 36 mW remains before the gates' own power.
+     - serious
+     - A group is gated wherever its saving at its enable duty exceeds the gate's own power, and fields on one enable share its gates. Synthesis gates sets down to four bits and leaves one-bit sets as multiplexers (1,422 flops, 6.8 mW in A).
+     - the power sizing (``make power-sizing-c``) and sign-off's ``power`` on C
+   * - C2
+     - The reason for A's "no clock gates" was read as a barred cell. The synthesis manual names other causes, among them kept registers.
+     - serious
+     - A trial synthesis found the cause: a setup bound on the reset inputs, which reach every register's reset pin through the test-mode bypass, makes synthesis take every enable as untimed. C's synthesis drops that bound; kept registers and their pairing stay.
+     - C's synthesis log (1,510 gates over 9,731 bits, no multiplexer kept); sign-off's ``rtl`` and ``equiv`` on C
+   * - C3
+     - Registers that load every cycle, such as the DFI read capture, would hold instead of load if gated, and no proof against A could pass.
+     - serious
+     - Only registers that hold under a load enable in A are gated; synthesis gates enables only.
+     - the equivalence check of C's netlists against A's RTL
+   * - C4
+     - C's limits in a project-owned file could be relaxed unseen.
+     - minor
+     - C's limits are locked beside A's and B's.
+     - sign-off's ``lock``
+   * - C5
+     - The power goal has no budget behind it. A held ``sg13g2_sdfrbpq_1`` takes about 3.2 uW at its clock pin at the typical corner, 63% of the 5.07 uW that A's enabled flops average, so part of their power does not go with the clock. A gate takes 2.7 uW closed and 4.6 uW open, so 1,510 gates cost 4.1 to 6.9 mW. With every enable off, the flops give 27 mW net of the gates, and about 9 mW must come from the tree, which the plan does not size.
+     - serious
+     - The saving was sized from A's per-instance power and each gate's measured enable duty before the first sign-off run: 88.6 mW estimated, of which 14.9 mW from the tree by a per-sink model. Sign-off then measured 99.3 mW on C's first layout. The tree gave about 4 mW of the 14.9 (run record, Revision C power). The goal is locked and stays as it is.
+     - ``make power-sizing-c``; sign-off's ``power`` on C's routed layout
+   * - C6
+     - The plan names no way to prove C against A's RTL. With the enable low and the data pin high, a gated flop's next state in the netlist differs from the RTL's unless the check reads the gate as a load enable.
+     - serious
+     - The project's equivalence check reads the gates as enables with the synthesis hints, and must fail on a netlist whose gate enable is moved to another register group. Sign-off's ``rtl`` and ``equiv`` prove clock gates as enables too.
+     - ``make equivalence-c`` and ``equivalence-c-case`` on the synthesized and routed netlists
+   * - C7
+     - Insertion delay and skew with the added level. With a gate below A's tree, the slow-corner insertion delay would reach 2.85 ns, and with the 5% derates counted on the whole tree the spread would be 0.74 ns, over 0.6 ns. The plan did not say which figure the limits hold.
+     - serious
+     - The limits hold insertion delay and skew as measured for A and B, over every register and SRAM clock pin without derates, at each corner; the derates enter the timing checks. The specification now says so. The tree builder places each gate where a leaf buffer would be.
+     - the project's clock measurement at both corners on C's routed layout; sign-off's ``clocks``
+   * - C8
+     - The enable budget was overstated. With the source register late, the gate early, 5% OCV, the source's clock-to-output, 240 ps of uncertainty and the gate's 0.22 ns setup, about 6.3 ns remain for the enable logic, not the period less the gate delay and setup. A's multiplexer path had about 6.1 ns, so no path loses time.
+     - minor
+     - The specification gives the budget as worked here.
+     - sign-off's clock-gating setup checks at the slow corner in both modes
+   * - C9
+     - C's section held IR drop to 3%, while the drops of the levels add and the specification gives the block 1.5%.
+     - serious
+     - The section now holds C to the block's share of 1.5%. The locked limit and the project's layout measurement stay at 3%, and the README gives C's measured drop against the share.
+     - sign-off's ``ir``; the project's layout measurement
+   * - C10
+     - "Keeps A's scan chains" cannot hold, since chains are stitched by location after C's own placement.
+     - minor
+     - C keeps the 17 chains, their ports and clocks; the order follows C's placement, and the scan flush runs on C's netlist and chain list.
+     - ``make layout-checks-c`` (scan flush through every chain)
+
+The reviewer also worked scan shift and capture, a reset with gates closed, hold at the
+gated flops, the fast-corner insertion delay, the port registers, the SRAM read path
+and the synthesis constraint change, and found each to hold. Hold repair on the
+extra level adds buffers, so the hold-buffer share is read from C's layout.
