@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -357,6 +358,28 @@ emit(f'With only the flops\' internal power scaled by the duty: {conservative_c 
 emit(f'Gate power {gate_watts * 1e6:.2f} uW (mean of A\'s {len(window_gates)} window gates); clock tree '
      f'{sink_watts["main"] * 1e6:.2f} uW a sink on core_clk, {sink_watts["window"] * 1e6:.3f} uW behind the window '
      f'gates; clock tree saving {main_tree_saving * 1e3:.2f} mW and {window_tree_saving * 1e3:.3f} mW')
+emit()
+# groups summed by register family: indexes and bit ranges taken out of the first register of each group
+families = {}
+for row in rows:
+    family = re.sub(r'\[[0-9:]+\]', '[]', row['pattern'].split()[0])
+    entry = families.setdefault((row['unit'], family), {'groups': 0, 'flops': 0, 'gates': 0, 'edges': 0,
+                                                        'flop_watts': 0.0, 'saving': 0.0, 'low': 1.0, 'high': 0.0})
+    entry['groups'] += 1
+    entry['flops'] += row['flops']
+    entry['gates'] += row['gates']
+    entry['edges'] += row['edges'] * row['flops']
+    entry['flop_watts'] += row['flop_watts']
+    entry['saving'] += row['saving']
+    entry['low'] = min(entry['low'], row['duty'])
+    entry['high'] = max(entry['high'], row['duty'])
+emit(f'Register families, {len(families)} in all, largest saving first (duty weighted by flops, then its range)')
+emit(f'{"unit":12s} {"groups":>6s} {"flops":>5s} {"gates":>5s} {"duty":>7s} {"lowest":>7s} {"highest":>7s} '
+     f'{"A uW":>10s} {"saving uW":>10s}  family')
+for (unit, family), entry in sorted(families.items(), key=lambda item: -item[1]['saving']):
+    emit(f'{unit:12s} {entry["groups"]:6d} {entry["flops"]:5d} {entry["gates"]:5d} '
+         f'{entry["edges"] / entry["flops"] / edges:7.4f} {entry["low"]:7.4f} {entry["high"]:7.4f} '
+         f'{uw(entry["flop_watts"])} {uw(entry["saving"])}  {family}')
 emit()
 emit(f'Register groups, {len(rows)} in all, largest saving first (duty of GATE; behind a window gate the '
      f'clock duty and the window duty follow)')
