@@ -416,12 +416,63 @@ B's DFI input hold slack at the fast corner, 0.027 ns, is the smallest margin th
 the PHY sees: keep its outputs to the block stable up to the edge at the block's
 registers.
 
+Revision C
+----------
+
+Revision C cuts the workload power by clock gating. It has A's function, ports, pin
+order, outline, SRAM placement and supply grid, and B's hold uncertainty and
+transition limit, with a synthesis, placement, clock tree and routing of its own.
+Floorplan and power the chip with A's abstract, and take C's views for everything
+else. The figures below are from C's views run on the layout of commit ``4bfb827``
+and from C's sign-off run.
+
+.. list-table:: What differs in revision C
+   :header-rows: 1
+
+   * - Item
+     - A
+     - C
+   * - Clock gates
+     - 16 in the RTL
+     - 1,526: the RTL's 16 and 1,510 that synthesis made from load enables, each with its test enable on ``scan_en``
+   * - Workload power (sign-off, typical corner)
+     - 143.2 mW
+     - see the README's table for C
+   * - ``core_clk`` mean arrival at the registers, slow, typ, fast
+     - 2.447, 1.571, 1.065 ns
+     - 2.577, 1.671, 1.153 ns
+   * - ``core_clk`` clock tree path of the timing model, slow, min to max
+     - 2.179 to 2.549 ns
+     - 2.283 to 2.676 ns
+   * - ``core_clk`` clock tree path, typ and fast, min to max
+     - 1.395 to 1.629 ns, 0.940 to 1.119 ns
+     - 1.491 to 1.750 ns, 1.030 to 1.212 ns
+   * - ``reg_clk`` mean arrival, slow, typ, fast
+     - 0.776, 0.511, 0.361 ns
+     - 0.600, 0.400, 0.286 ns
+   * - DFI outputs, setup slack (slow), hold slack with 60 ps (fast)
+     - 3.673 and 0.066 ns (B)
+     - 3.294 and 0.084 ns
+   * - DFI inputs, setup slack (slow), hold slack with 60 ps (fast)
+     - 2.832 and 0.027 ns (B)
+     - 2.529 and 0.130 ns
+   * - Scan chains
+     - 17, order by A's placement
+     - 17 on the same ports and clocks, order by C's placement (C's chain list)
+
+The gates add about 0.1 ns to ``core_clk``'s arrival at the slow corner, so balance
+your tree to C's latency, not A's. Take C's timing models and constraints from C's
+own views. A gate passes the clock while ``scan_en`` is 1, so every flop shifts in
+the shift mode as in A. The static IR drop at C's lower power is given in the
+README's table for C.
+
 Views
 -----
 
-``make views`` builds both revisions' views from their routed databases into
-``build/views/A`` and ``build/views/B`` (``make views-a`` and ``make views-b`` build
-one), and ``make views-check`` reads every view back. They are build outputs and are
+``make views`` builds the three revisions' views from their routed databases into
+``build/views/A``, ``build/views/B`` and ``build/views/C`` (``make views-a``,
+``views-b`` and ``views-c`` build one), and ``make views-check-a`` (``-b``, ``-c``)
+reads every view back. They are build outputs and are
 not kept in the repository. The corners are slow (cells at 1.08 V and 125 C),
 fast (1.32 V and -40 C, SRAMs at -55 C) and typ (1.20 V and 25 C).
 
