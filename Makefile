@@ -138,3 +138,5 @@ include tools/eco.mk
 include tools/flow_c.mk
 include tools/views.mk
 include flow/power.mk
+include flow/unit.mk
+include tools/unit_c.mk
