@@ -48,3 +48,27 @@ pbc_b,setup_slack_ns,0.103364
 pbc_b,synth_cells,136067
 pbc_b,timed_endpoints,125290
 pbc_b,wire_length_um,9.5857e+06
+pbc_c,bench_packet_rate_mpps,7.484
+pbc_c,bench_packets_per_1000_cycles,59.88
+pbc_c,bench_read_cycles_per_cell,5.049
+pbc_c,bench_read_request_cycles,10
+pbc_c,bench_read_request_turnaround_cycles,14
+pbc_c,bench_read_request_write_push_cycles,10
+pbc_c,bench_small_frame_read_cycles_per_cell,8.351
+pbc_c,bench_small_frame_write_cycles_per_cell,5.155
+pbc_c,bench_workload_packet_rate_mpps,1.984
+pbc_c,bench_workload_packets_per_1000_cycles,15.88
+pbc_c,bench_write_cycles_per_cell,4.935
+pbc_c,cell_area_um2,2.363e+06
+pbc_c,core_area_um2,7.91239e+06
+pbc_c,die_area_um2,8.06246e+06
+pbc_c,excepted_endpoints,40912
+pbc_c,exceptions,16
+pbc_c,hold_slack_ns,0.095186
+pbc_c,max_delays_ns,8
+pbc_c,period_ns,8
+pbc_c,power_mw,98.0066
+pbc_c,setup_slack_ns,0.239923
+pbc_c,synth_cells,92315
+pbc_c,timed_endpoints,128288
+pbc_c,wire_length_um,9.45633e+06
