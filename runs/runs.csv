@@ -16,3 +16,5 @@ closure_a,2026-12-24 03:17,signoff,0.117,0.000,0.084,0,0,2354030,100090
 eco_b,2026-12-24 08:58,signoff,0.103,0.000,0.064,0,0,2355254,100090
 release_1_0_a,2026-12-24 13:55,signoff,0.117,0.000,0.084,0,0,2354030,100090
 release_1_0_b,2026-12-24 16:47,signoff,0.103,0.000,0.064,0,0,2355254,100090
+c_first_layout,2026-12-25 01:12,signoff power slack electrical clocks,0.121,0.000,0.093,0,n/a,n/a,85591
+closure_c,2026-12-25 03:56,signoff,0.240,0.000,0.095,0,0,2363000,85591
