@@ -630,6 +630,11 @@ at both corners, measured as for A over every register and SRAM clock pin of
 buffers stay under 2% of cell area, and static IR drop within the block's share of
 1.5% per rail (Power grid) at C's power.
 
+As built, C has 1,526 gates, ``core_clk`` arrives at its registers and SRAMs between
+2.27 and 2.65 ns at the slow corner (0.38 ns of skew) and between 1.10 and 1.28 ns at
+the fast one (0.18 ns), hold repair took 2,437 buffers (1.11% of cell area), and the
+workload power is 98.0 mW (run records, Revision C power).
+
 Savings are sized from A's per-instance power and each gate's enable duty in the
 workload, and recorded with the first run. Beside the flops, the main tree loses the
 sinks that move behind gates, and the gates add their own power: 2.7 uW closed and
