@@ -28,6 +28,13 @@ pictures: flow-placed-def flow-final-def
 	convert runs/pbc_placed.png -resize 800x runs/pbc_placed_small.png
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_VIEW=routed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_routed.png $(PICTURE)
 
+# routed picture of revision C for its run record
+.PHONY: pictures-c
+pictures-c: flow-c-finish
+	PICTURE_DEF=$(C_ORFS_RESULTS)/6_final.def PICTURE_VIEW=routed PICTURE_WIDTH=2400 PICTURE_FILE=runs/pbc_c_routed.png $(PICTURE)
+	convert runs/pbc_c_routed.png -resize 800x runs/pbc_c_routed_small.png
+	rm runs/pbc_c_routed.png
+
 # the kit's antenna deck, made stricter (flow/antenna_strict.sh), on each revision's GDS
 # Outside CI and outside make signoff: each run takes over half an hour on one core and about 5 GB.
 .PHONY: antenna-strict antenna-strict-a antenna-strict-b antenna-strict-case

@@ -391,6 +391,12 @@ and its failing case. ``make views-c views-check-c`` built and read back C's vie
 ``make unit`` passed every unit testbench on the RTL, and ``make unit-c`` every unit
 testbench on its unit synthesized alone with C's gating, in Poppy.
 
+.. image:: pbc_c_routed_small.png
+   :alt: Routed revision C: the SRAM rows and the logic bands with their wiring
+
+The routed picture of C's closing layout (``make pictures-c``) shows A's SRAM rows,
+channels and bands with C's own placement and wiring.
+
 What failed or went unchecked
 -----------------------------
 
