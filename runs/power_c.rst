@@ -389,7 +389,7 @@ the gates as enables, four-state netlist simulation, scan flush of all 17 chains
 (20,293 flops), clock and layout measurements, and the SRAM and grid comparison with A
 and its failing case. ``make views-c views-check-c`` built and read back C's views.
 ``make unit`` passed every unit testbench on the RTL, and ``make unit-c`` every unit
-testbench on its unit synthesized alone with C's gating, in Poppy.
+testbench on its unit synthesized alone with C's gating, in the four-state simulator.
 
 .. image:: pbc_c_routed_small.png
    :alt: Routed revision C: the SRAM rows and the logic bands with their wiring
@@ -409,9 +409,9 @@ What failed or went unchecked
   workload cycle, so its 20 gates and their buffers cost about 0.6 mW for nothing.
 * In Verilator 5.046 the dfi_read unit testbench fails on its gated unit netlist
   (``make unit-gates``, listed in the pending file), from the simulator's order of
-  nonblocking writes against the gates' latches; Poppy passes the same netlist.
-  From unknown start values, the queue unit netlist in Poppy keeps 1,356 gated flops
-  unknown after reset, because the cell models reset only on an edge and the bench
-  holds reset from time 0.
+  nonblocking writes against the gates' latches; the four-state simulator passes the
+  same netlist. From unknown start values, the queue unit netlist in that simulator
+  keeps 1,356 gated flops unknown after reset, because the cell models reset only on
+  an edge and the bench holds reset from time 0.
 * Release 1.1 (one clean-checkout ``make signoff --release`` of A, B and C) was not
   run.
