@@ -27,8 +27,8 @@ A's run
 ``make drc-extra-a`` started again at 01:15 UTC with two jobs. The wells, front-end
 and back-end tables of the main rules ran first and finished by 02:45. The extra
 rules run as one KLayout process of the kit's full deck on one thread (10.4 GB); it
-had run for 3 hours 30 minutes of processor time when this record was written, with
-no report yet, so A's result with the extra rules is open.
+had run for 3 hours 50 minutes of processor time at 05:21 UTC, with no report yet,
+so A's result with the extra rules is open.
 
 B's run
 -------
