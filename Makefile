@@ -39,23 +39,36 @@ check: check-floorplan check-floorplan-case
 
 # whole sign-off runs of the three revisions, the project's own checks and measurements, and the hand-off views
 # (outside CI)
-# A's and C's flows run side by side on their own cores. One whole run peaks near 13 GB, so two run at a time: A's and
-# C's beside B's ECO, then B's beside the project's checks of A and C and the views of A and C.
+# A's and C's flows run side by side on their own cores. A whole run's processes together reached 27.7 GB, and two
+# whole runs side by side ran out of memory on 48 GB, so the three whole runs follow one another on 11 threads, each
+# beside lighter steps on 4: A's beside B's ECO and C's checks, C's beside the checks of A and B and the views of A
+# and C, B's beside B's views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures.
-SIGNOFF_JOBS ?= 7
-.PHONY: signoff-a signoff-b signoff-c checks-a checks-c
+SIGNOFF_JOBS ?= 11
+.PHONY: signoff-a signoff-b signoff-run-b signoff-c checks-a checks-c beside-a beside-c
 signoff:
 	$(MAKE) --no-print-directory -j 2 flow-finish flow-c-finish C_FLOW_CPUS=8-14 C_FLOW_THREADS=7
-	$(MAKE) --no-print-directory -j 3 signoff-a signoff-c eco
-	$(MAKE) --no-print-directory -j 5 signoff-b checks-a checks-c views-a views-c
-	$(MAKE) --no-print-directory views-b views-check-a views-check-b views-check-c views-check-case
+	$(MAKE) --no-print-directory -j 2 signoff-a beside-a
+	$(MAKE) --no-print-directory -j 2 signoff-c beside-c
+	$(MAKE) --no-print-directory -j 2 signoff-run-b views-b
+	$(MAKE) --no-print-directory views-check-a views-check-b views-check-c views-check-case
+
+# the steps beside A's and C's whole runs, one after the other
+beside-a:
+	$(MAKE) --no-print-directory JOBS=4 eco checks-c
+
+beside-c:
+	$(MAKE) --no-print-directory JOBS=4 checks-a layout-checks-b views-a views-c
 
 signoff-a:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc
 
-signoff-b:
-	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_b
+# B's whole run and then B's checks; make signoff runs the checks beside C's whole run
+signoff-b: signoff-run-b
 	$(MAKE) --no-print-directory layout-checks-b
+
+signoff-run-b:
+	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_b
 
 signoff-c:
 	signoff run $(SIGNOFF_CONFIG_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pbc_c
