@@ -65,3 +65,19 @@ drc-extra-a drc-extra-b: drc-extra-%:
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG_$*) > $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*))
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*))
 	signoff run $(DRC_EXTRA_DIR)/$*/$(notdir $(DRC_EXTRA_CONFIG_$*)) -j $(DRC_EXTRA_JOBS) --only drc --out $(BUILD)/signoff/drc_extra_$*
+
+# a GDS against the same revision's GDS from another build folder, record by record with the header dates left out,
+# and the comparison's failing cases: a shape moved by one database unit, and a stream cut short
+.PHONY: gds-compare gds-compare-case
+GDS_COMPARE_CASE_DIR = $(BUILD)/gds_compare
+gds-compare:
+	@test -n "$(GDS_COMPARE_A)" -a -n "$(GDS_COMPARE_B)" || { echo "gds-compare: set GDS_COMPARE_A and GDS_COMPARE_B"; exit 1; }
+	python3 flow/compare_gds.py $(GDS_COMPARE_A) $(GDS_COMPARE_B)
+
+gds-compare-case:
+	mkdir -p $(GDS_COMPARE_CASE_DIR)
+	python3 tests/cases/gds_shift_xy.py $(ECO_A)/6_final.gds $(GDS_COMPARE_CASE_DIR)/shifted.gds
+	head -c 1000000 $(ECO_A)/6_final.gds > $(GDS_COMPARE_CASE_DIR)/cut.gds
+	python3 flow/compare_gds.py $(ECO_A)/6_final.gds $(GDS_COMPARE_CASE_DIR)/shifted.gds; test $$? -eq 1
+	python3 flow/compare_gds.py $(ECO_A)/6_final.gds $(GDS_COMPARE_CASE_DIR)/cut.gds; test $$? -eq 2
+	@echo "gds-compare-case: failed on the moved shape and on the cut stream, as it must"

@@ -6,8 +6,9 @@ over 10,000 cells a release run leaves the kit's extra rules out, so A's and B's
 release verdicts rest on the main rules. ``make drc-extra-a`` and ``drc-extra-b``
 run sign-off's ``drc`` alone on each revision's GDS from a copy of its configuration
 with ``[decks] extra_rules = true`` (``build/drc_extra``), outside CI and
-``make signoff``. The GDS are those of the working build, which the release make
-wrote again byte for byte.
+``make signoff``. The GDS are those of the working build; a clean-checkout make
+wrote the same layouts again, with only the header dates changed
+(``runs/release_1_1.rst``).
 
 First attempt
 -------------

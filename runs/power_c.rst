@@ -287,7 +287,9 @@ C's closing layout was built by ``make flow-c-finish`` at commit ``4bfb827``
 (2026-12-25, 01:38 to 01:59 UTC, 7 threads). A second build of the same scripts in
 another folder, on other cores, wrote the same DEF and netlist, byte for byte. The
 whole sign-off run ``signoff run signoff/pbc_c.toml -j 7 --record`` on it ran from
-02:02 to 03:56 UTC (1 h 51 min, 15.2 GB at most) and ended in SIGNOFF PASS:
+02:02 to 03:56 UTC (1 h 51 min; 15.2 GB for its largest single process, as GNU time
+reports it; the run's processes together take more, ``runs/release_1_1.rst``) and
+ended in SIGNOFF PASS:
 
 .. code-block:: text
 

@@ -18,3 +18,4 @@ release_1_0_a,2026-12-24 13:55,signoff,0.117,0.000,0.084,0,0,2354030,100090
 release_1_0_b,2026-12-24 16:47,signoff,0.103,0.000,0.064,0,0,2355254,100090
 c_first_layout,2026-12-25 01:12,signoff power slack electrical clocks,0.121,0.000,0.093,0,n/a,n/a,85591
 closure_c,2026-12-25 03:56,signoff,0.240,0.000,0.095,0,0,2363000,85591
+release_1_1_attempt_a,2026-12-25 08:54,signoff,0.117,0.000,0.084,0,0,2354030,100090
