@@ -52,8 +52,9 @@ antenna-strict-case:
 	@echo "antenna-strict-case: failed on the report with an item and on the one without rules, as it must"
 
 # sign-off's DRC with the kit's extra rules on each revision's GDS, from a copy of its configuration with the switch on
-# Outside CI and outside make signoff: a release run of over 10,000 cells leaves the extra rules out. Each rule table
-# runs in a KLayout process of 4 to 7 GB, so two jobs at a time keep one run near 15 GB.
+# Outside CI and outside make signoff: a release run of over 10,000 cells leaves the extra rules out. With two jobs the
+# extra rules run in one KLayout process on one core (9 to 10 GB; a run's processes reached 20 GB beside the main
+# tables), so A's and B's fit side by side; with more jobs they are cut into several processes of 4 to 7 GB each.
 .PHONY: drc-extra drc-extra-a drc-extra-b
 DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
 DRC_EXTRA_JOBS ?= 2

@@ -34,5 +34,35 @@ so A's result with the extra rules is open.
 B's run
 -------
 
-Not run after the first attempt. With A's run taking over three and a half hours,
-B's needs a session of its own, after A's, with nothing else near 15 GB beside it.
+Not run in the session of the first attempt after the kernel ended it.
+
+Second session: beside the release make
+---------------------------------------
+
+``make drc-extra-a`` was started again at 06:30 UTC on 2026-12-25, at the lowest
+priority and with its processes marked to be the first that the kernel kills, beside
+the first attempt at release 1.1 (``runs/release_1_1.rst``). When A's and C's whole
+runs reached their layout checks, the kernel killed its three processes (07:27 to
+07:32); one KLayout table process left without its parent was stopped by hand at
+07:45. No result.
+
+Second session: A and B side by side
+------------------------------------
+
+Once A's release-attempt run had ended, ``make drc-extra-a`` and ``make drc-extra-b``
+were started side by side at 08:58:53 UTC with two jobs each and nothing else heavy on
+the machine. The processes of each run were sampled every 10 s: each reached 20.3 GB
+(A) and 20.2 GB (B) while the main tables and the extra rules ran together, and the
+machine's use peaked at 39.1 GB.
+
+* The main tables (wells, front end, back end) of both revisions ended by 10:37 with
+  no marker in any of their reports (``wells``, ``front`` and ``back``, 0 items each).
+* The extra rules started at 09:17 for each revision, as one KLayout process of the
+  kit's full deck on one thread (the deck's ``threads=1``, ``run_mode=flat``), at 9 to
+  10 GB. With two jobs, sign-off runs the extra rules in this one process; the first
+  attempt, with four jobs, had them cut into several processes of 4 to 7 GB each,
+  which is faster but does not fit two revisions side by side.
+
+State at the time of writing: both extra-rule processes had run for 1 h 51 min of
+processor time at 11:08 UTC with no report yet. A's result with the extra rules and
+B's are open.
