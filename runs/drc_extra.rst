@@ -63,6 +63,11 @@ machine's use peaked at 39.1 GB.
   attempt, with four jobs, had them cut into several processes of 4 to 7 GB each,
   which is faster but does not fit two revisions side by side.
 
-State at the time of writing: both extra-rule processes had run for 1 h 51 min of
-processor time at 11:08 UTC with no report yet. A's result with the extra rules and
-B's are open.
+Both extra-rule processes were still running at 13:38 UTC, after 4 h 20 min of
+processor time each at 10.5 GB, with no report yet; the session's end stops them. A's
+result with the extra rules and B's are open. With one core for each revision, the
+kit's full deck needs longer than a session leaves beside other work on this design.
+The next attempt is one revision at a time with four or more jobs, so that sign-off
+cuts the extra rules into processes that run in parallel (about 30 GB for one
+revision, from the first attempt's 4 to 7 GB a process), in a session without the
+release make.
