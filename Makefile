@@ -19,10 +19,12 @@ test:
 model:
 	bash model/run_models.sh $(BUILD)/model
 
-# testbench, mutants and coverage through the sign-off command, then the locked bench on revision C's configuration
+# testbench, mutants and coverage through the sign-off command, the locked bench on revision C's configuration, then
+# the directed benches and their failing cases
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 	signoff run $(SIGNOFF_CONFIG_C) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function_c
+	$(MAKE) --no-print-directory directed directed-case
 
 # the flow through routing and GDS, then the checks of the layout and its netlist
 layout: flow-finish
@@ -152,4 +154,5 @@ include tools/flow_c.mk
 include tools/views.mk
 include flow/power.mk
 include flow/unit.mk
+include flow/directed.mk
 include tools/unit_c.mk

@@ -120,6 +120,9 @@ module pbc_dfi_read (
   logic second_word;
 
   // a word with no read outstanding is ignored
+  // A read counts as outstanding from the cycle after its READ command has been on the DFI: the command leaves two
+  // cycles after issue_valid, so read_history[2] counts it, and a word at the ports in that cycle is the first that
+  // can be paired with it.
   logic [POINTER_BITS:0] outstanding;
 
   assign captured_word = captured_valid_w0 && captured_valid_w1 && outstanding != '0;
@@ -128,7 +131,7 @@ module pbc_dfi_read (
     if (!reset_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + {{POINTER_BITS{1'b0}}, read_issue} - {{POINTER_BITS{1'b0}}, captured_word && second_word};
+      outstanding <= outstanding + {{POINTER_BITS{1'b0}}, read_history[2]} - {{POINTER_BITS{1'b0}}, captured_word && second_word};
     end
   end
 

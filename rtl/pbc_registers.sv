@@ -188,7 +188,7 @@ module pbc_registers (
 
   assign is_timing = access_address >= ADDRESS_T_RCD && access_address <= ADDRESS_TRDDATA_EN;
   assign is_credit = access_address[9:3] == 7'b0000100;
-  assign refuse_control = enable && !access_data[0];
+  assign refuse_control = access_data[31:1] != 31'd0 || (enable && !access_data[0]);
   assign refuse_limit = access_data[31:0] < 32'd320 || access_data[31:0] > 32'd262144;
   assign refuse_timing = !timing_writable;
   assign refuse_wrlat = !access_data[0] || access_data[31:4] != 28'd0;
@@ -233,7 +233,7 @@ module pbc_registers (
       enable <= 1'b0;
       refused <= 1'b0;
     end else begin
-      if (write_access && access_address == ADDRESS_CONTROL && access_data[0]) begin
+      if (write_access && access_address == ADDRESS_CONTROL && access_data[0] && !refused_now) begin
         enable <= 1'b1;
       end
       if (refused_now) begin
