@@ -333,19 +333,19 @@ Power and current figures are estimates from the stated assumptions.
    * - K11
      - The chip integrator's view. The supply pins stay the TopMetal1 straps over the whole height, and the chip joins them from TopMetal2, so removing the core Metal5 straps changes neither the pins nor a layer that the chip uses. The block's static drop depends on where the chip's TopMetal2 joins the straps, though. A strap of 0.021 ohm a square over 1,515 um has 14.5 ohm and carries about 2.2 mA (about 1.5 mA from an estimated 130 mW of cells over the 70 straps of each net, and about 0.7 mA from the SRAMs below at about 40 pJ an access). Fed at one edge it drops about 16 mV, 1.5% of 1.08 V, fed at both edges 4 mV, and with TopMetal2 at a pitch like its own almost nothing. The specification gives the block the whole 3% and states no source model, while the chip's drop adds to the block's. The pins hold, and the block's share of the IR limit is unproven.
      - minor
-     - The integration notes must give the TopMetal2 crossings that the block's figure assumes and the block's share of the 3%, and the static IR analysis must place its sources there.
-     - static IR analysis with sources at the stated crossings; the block's abstract checked for supply pins on TopMetal1 only and no TopMetal2 shape
+     - The specification gives the block 1.5% of the 3% with every strap fed from TopMetal2 at both ends (Power grid), and the integration notes give these crossings and the block's drop there, about 5.5 mV, worked out by hand. The static IR analysis takes each strap as an ideal source along its whole length, so no run has measured the straps' own drop.
+     - static IR analysis of the routed database with the straps as ideal sources, and the straps' drop by hand; the block's abstract checked for supply pins on TopMetal1 only and no TopMetal2 shape
    * - K12
      - The core grid now has the figures of the flow's stock grid for the kit, 0.44 um Metal1 rails joined straight to 2.2 um TopMetal1 straps at 75.6 um. The requirements count stock settings alone as no implementation and let the grid use Metal5 and TopMetal1. The SRAM straps, the choice of pins and the rejected trials with their figures make the grid the design's own, and K8 shows that the stock pitch carries the rails with margin. The case holds.
      - minor
      - The Power grid section should say that the core pitch is the kit's and that it was kept for the margin of K8.
      - the sign-off power-grid check on the routed database, with every rail joined to a strap of its net
 
-The specification now answers K4, K7, K11 and K12 in its Clock tree and Power grid
-sections. K2 and K6 were settled on the routed layout of the first full pass (run
-records, First full pass): all hold repair took 1,566 buffers, 0.71% of cell area,
-and setup at the slow corner was met at every endpoint, the 16 gate enables
-included, with 0.184 ns to spare. The first full pass also measured the skew of K3
+The specification now answers K4, K7 and K12 in its Clock tree and Power grid
+sections, and K11 with the integration notes (Supply). K2 and K6 were settled on the
+routed layout of the first full pass (run records, First full pass): all hold repair
+took 1,566 buffers, 0.71% of cell area, and setup at the slow corner was met at
+every endpoint, the 16 gate enables included, with 0.184 ns to spare. The first full pass also measured the skew of K3
 (0.40 ns at the slow corner) and the port registers of K5 (within 0.11 ns of the
 mean).
 

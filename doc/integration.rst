@@ -109,10 +109,12 @@ supplies join them inside the block, so these two nets are all that you connect.
 
 TopMetal2 belongs to the chip and the block draws nothing on it. Run your TopMetal2
 straps east to west across the block (the kit's preferred direction for TopMetal2)
-and drop TopVia2 onto every TopMetal1 strap that they cross. A strap of 2.2 um takes
-one column of TopVia2 with its 0.5 um enclosures. With OpenROAD's grid generator, a
-macro grid on the instance that holds only ``add_pdn_connect -layers {TopMetal1
-TopMetal2}`` does this.
+and drop TopVia2 onto every TopMetal1 strap that they cross. At least one of them
+must cross each end of the straps, along the north and south edges, because the
+block's share of the IR drop assumes every strap fed at both ends. A strap of 2.2 um
+takes one column of TopVia2 with its 0.5 um enclosures. With OpenROAD's grid
+generator, a macro grid on the instance that holds only ``add_pdn_connect -layers
+{TopMetal1 TopMetal2}`` does this.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -123,19 +125,23 @@ TopMetal2}`` does this.
    * - Power at the workload
      - 143.2 mW (about 119 mA a rail at 1.2 V)
      - closing sign-off run
-   * - The block's own static IR drop, worst rail, supply on every TopMetal1 strap
+   * - The block's own static IR drop, worst rail, each TopMetal1 strap an ideal source along its whole length
      - 1.47 mV (0.12% of 1.2 V)
      - closing sign-off run
+   * - Drop along a TopMetal1 strap fed at both ends (14.5 ohm, about 2.2 mA)
+     - about 4 mV
+     - worked out by hand, not measured
+   * - The block's drop with its straps fed at both ends
+     - about 5.5 mV (0.46% of 1.2 V)
+     - worked out by hand, not measured
    * - Left for the chip's grid, of the 3% per rail
-     - 2.88% (34.5 mV)
-     - from the closing sign-off run
+     - 1.5% (18 mV)
+     - specification, Power grid
 
 The drops of the two levels add up, so the chip's grid from its supply to the
-block's TopMetal1 straps may drop at most the 2.88% that the block leaves on each
-rail. The specification gives each level 1.5% (Power grid), so the block's own drop
-leaves margin within its share. The block's figure assumes a supply on every strap:
-if your grid leaves straps unconnected, the block's drop grows and the figure no
-longer holds.
+TopVia2 on the block's straps may drop at most 1.5% on each rail. A strap fed at one
+end only drops about 16 mV, which takes the block to about 17.5 mV, nearly its whole
+share, and a strap left unconnected takes it further.
 
 Routing layers
 --------------

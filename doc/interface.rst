@@ -33,8 +33,9 @@ A reset of the ``core_clk`` domain (``core_rst_n`` low) clears every queue, the
 staging and reorder buffers, the scheduler, the DDR2 state and every register to its
 reset value. ``CONTROL.enable`` returns to 0, so the DRAM is initialized again only
 after software sets it. The DRAM contents are then void. While ``core_rst_n`` is low
-and until the DRAM is initialized, ``s_axis_tready`` is 0, ``m_axis_tvalid`` is 0,
-``dfi_cke_p0/p1`` are 0, ``dfi_cs_n_p0/p1`` are 1 and ``dfi_init_start`` is 0. The
+and until ``CONTROL.enable`` starts initialization, ``dfi_cke_p0/p1`` are 0,
+``dfi_cs_n_p0/p1`` are 1 and ``dfi_init_start`` is 0. ``s_axis_tready`` and
+``m_axis_tvalid`` are 0 from the reset until ``STATUS.init_done`` is 1. The
 register port's handshake logic on both clocks is also held in reset, so ``reg_ack``
 is 0 and no register access is taken.
 
@@ -184,7 +185,8 @@ identical, so that one DRAM beat that cannot be corrected still frames the packe
 
 A header half is valid when its marker is ``8'hA5`` and its length is 1 to 2,032. When
 both halves of a returned header are uncorrectable or invalid, or the valid ones
-disagree, the header cannot frame its VOQ: see `Errors`_.
+disagree in length, source or destination, the header cannot frame its VOQ: see
+`Errors`_.
 
 DRAM map and DDR2 device
 ------------------------
@@ -220,10 +222,11 @@ DDR2 initialization
 -------------------
 
 Setting ``CONTROL.enable`` starts initialization. The block asserts
-``dfi_init_start`` and holds it until ``dfi_init_complete`` is 1, with CKE low. It then
+``dfi_init_start`` and holds it until ``dfi_init_complete`` is 1, with CKE low. If
+``dfi_init_complete`` is already 1, ``dfi_init_start`` is 1 for one cycle. It then
 runs the JEDEC sequence, in DRAM clocks (tCK = 4 ns):
 
-#. CKE low for ``T_INIT`` clocks, counted from ``dfi_init_complete``.
+#. CKE low for at least ``T_INIT`` clocks: CKE rises ``ceil(T_INIT / 2) + 3`` cycles after ``dfi_init_start`` falls.
 #. CKE high, NOPs for 100 clocks (400 ns).
 #. PRECHARGE ALL, then ``T_RP + 1`` clocks.
 #. EMR2, EMR3, EMR1 (``14'h0004``), MR with DLL reset (``14'h0743``), each followed by ``T_MRD`` clocks.
@@ -296,9 +299,11 @@ phase 0. For a write command in cycle ``t``, ``dfi_wrdata_en_p0/p1`` and the dat
 driven in cycles ``t + (TPHY_WRLAT + 1) / 2`` and the next, so ``TPHY_WRLAT`` counts DRAM
 clocks from the command to the first data phase. For a read command in cycle ``t``,
 ``dfi_rddata_en_p0/p1`` are asserted in cycles ``t + TRDDATA_EN / 2`` and the next. The
-PHY returns read data in command order, two words a burst, with the first word at
-most 21 cycles after the first ``dfi_rddata_en`` cycle of its read. Read data that
-arrives while no read is outstanding is ignored. The PHY must be reset or
+PHY returns read data in command order, two words a burst, the first word 1 to 21
+cycles after the first ``dfi_rddata_en`` cycle of its read, the second in any later
+cycle before the next burst. A read is outstanding from the cycle after its READ
+command has been on the DFI until its second word arrives. Read data that arrives
+while no read is outstanding is ignored. The PHY must be reset or
 initialized again together with ``core_rst_n``, since a burst in flight at the reset
 is lost.
 
@@ -367,8 +372,18 @@ one output leave in the order in which they arrived from each source. Between th
 of one output, a round robin takes one packet at a time, so a waiting VOQ is served
 after at most one packet from each other source. Between outputs, the egress takes
 whole packets in round robin order of output among those complete in the reorder
-buffer. Once ``m_axis_tvalid`` is 1 it stays 1 with the same beat until ``m_axis_tready``
-is 1.
+buffer. It chooses in the cycle after the previous packet's last beat is read out of
+the reorder buffer, while up to four beats may still wait for ``m_axis_tready``. A
+packet is complete when all its cells are present and its header has been fetched
+from the reorder buffer. The header is fetched after the output's previous packet has
+been chosen and, in a one-cell packet, after the cell has arrived. A packet of ``n``
+cells (``n`` of 2 or more) is complete at most ``5 + n`` cycles after its last word on
+``dfi_rddata_w0/w1``, or one cycle after its header has been fetched if that is later.
+A one-cell packet is complete at the earliest 10 cycles after that word, and later
+while the drain or the header fetches of lower-numbered outputs use the fetch port. A
+discarded header ahead of a complete packet holds the packet back until the header is
+dropped, so the packet can miss one turn. Once ``m_axis_tvalid`` is 1 it stays 1 with
+the same beat until ``m_axis_tready`` is 1.
 
 An output that waits only for a credit, with the bank of its next cell idle, that
 bank's row open and no turnaround pending on the data bus, puts the READ of that cell
@@ -432,13 +447,13 @@ the packet is framed by the other half.
 When a returned header cannot frame its VOQ (both halves uncorrectable or invalid, the
 halves disagree, or the length is more than the VOQ's readable cells), the header
 cell is discarded with its credit returned, every readable cell of that VOQ is
-discarded unread, and ``HEADER_FLUSH`` counts the event. Seen from the ports, every
-packet of that VOQ that had fully arrived before the header's packet was requested
-and is not yet delivered is lost, and packets that complete after the flush are
-served normally. Packets completing while the header is in flight may go either way.
+discarded unread, and ``HEADER_FLUSH`` counts the event. Seen from the ports, the
+header's packet and every later packet of that VOQ that was readable (all its cells
+written to DRAM) when the header returned are lost, and the VOQ's other packets are
+served normally. A packet that arrived before the flush can therefore go either way.
 The VOQ is requested again only after the discarded header has drained, that is after
-every packet that its output requested before the header has left on the egress
-stream.
+every packet that its output requested before the header has been read out of the
+reorder buffer (up to four of their beats may still wait for ``m_axis_tready``).
 
 Register port
 -------------
@@ -474,7 +489,7 @@ The port uses a four-phase handshake on ``reg_clk``. You hold ``reg_write``,
 ``reg_ack``. A new request can start once ``reg_ack`` is 0. A read of an unmapped address
 returns 0, and a write to it or to a read-only register is ignored. Range checks
 apply to the whole 32-bit write value, so a write with bits set above a field is
-refused.
+refused. A refused write leaves its register unchanged and sets ``STATUS.refused``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -493,12 +508,12 @@ refused.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``enable``: starts DDR2 initialization and traffic. Cleared only by ``core_rst_n``; a write of 0 while enabled is refused.
+     - Bit 0 ``enable``: starts DDR2 initialization and traffic. Cleared only by ``core_rst_n``. A write with any bit above bit 0 set, or of 0 while enabled, is refused.
    * - ``0x002``
      - ``STATUS``
      - RO, W clears bit 1
      - 0
-     - Bit 0 ``init_done``; bit 1 ``refused``, set when a write was refused
+     - Bit 0 ``init_done``; bit 1 ``refused``, set when a write was refused. A write of any value clears bit 1 and is never refused.
    * - ``0x003``
      - ``QUEUE_LIMIT``
      - RW
@@ -558,7 +573,7 @@ refused.
      - ``T_REFI``
      - RW
      - 1,950
-     - Bits 11:0. A write below 100 is refused.
+     - Bits 11:0. A write below 100 is refused. Must exceed ``T_RFC`` plus the time that closing the rows before a REFRESH can take, ``max(T_WR + 8, T_RAS, T_RTP + 2) + T_RP + 5`` clocks (21 at the reset values), or ``T_RC + 3`` if that is more. With less, refresh takes nearly every cycle and little or no traffic moves.
    * - ``0x01B``
      - ``T_MRD``
      - RW
@@ -583,7 +598,7 @@ refused.
      - ``CREDIT_INIT[o]``
      - RW
      - 32
-     - Initial credits of output ``o``, bits 9:0. A write below 32 is refused. ``CREDIT[o]`` loads it at reset and when ``CONTROL.enable`` is set.
+     - Initial credits of output ``o``, bits 9:0. A write below 32 is refused. ``CREDIT[o]`` follows it while ``CONTROL.enable`` is 0.
    * - ``0x030``
      - ``DROP_FULL``
      - RO, W clears

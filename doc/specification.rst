@@ -566,8 +566,8 @@ with 118,000 overflows, and straps between the rails left rows near them without
 to TopMetal1. Metal5 is therefore free for signals outside the SRAMs. The rails and straps have the
 kit's stock widths and pitch, which leave a rail segment between two straps well under
 1 mV of drop. Static IR drop is at most 3% per rail. The block's share is 1.5%, with
-its supply fed from the chip's TopMetal2 at every TopMetal1 strap, which leaves the
-rest to the chip's grid.
+its supply fed from the chip's TopMetal2 at both ends of every TopMetal1 strap, which
+leaves the rest to the chip's grid.
 
 Clock gating (revision C)
 -------------------------
@@ -649,7 +649,7 @@ Budgets
    * - Item
      - Budget
    * - throughput
-     - A BL8 cell holds the data bus for 2 cycles, so one write and one read every 8 cycles use half of it. A write-to-read turnaround costs about 2.5 cycles and read-to-write 1.5. Under uniform traffic nearly every cell misses its row, so it takes PRECHARGE, ACTIVATE and a column command, three of the one command a cycle: 6 of every 8 command cycles, a ceiling of about 2.67 cells per 8 cycles against the 2 needed. Refresh (tRFC of 16 cycles plus about 8 to close the rows, every 975 cycles) costs about 2.5%.
+     - Uniform traffic is the testbench's workload run: sources and outputs equally likely (all 64 VOQs), lengths uniform over 64 to 1,518 bytes for 85% of packets, 1 to 63 bytes for 10% and 1,519 to 2,032 bytes for 5%, ``s_axis_tvalid`` held at 1, ``m_axis_tready`` at 1, each packet's credits due 2 to 16 cycles after its last beat and returned one a cycle an output, and the registers at their reset values, ``T_INIT`` apart. A BL8 cell holds the data bus for 2 cycles, so one write and one read every 8 cycles use half of it. A write-to-read turnaround costs about 2.5 cycles and read-to-write 1.5. Under uniform traffic nearly every cell misses its row, so it takes PRECHARGE, ACTIVATE and a column command, three of the one command a cycle: 6 of every 8 command cycles, a ceiling of about 2.67 cells per 8 cycles against the 2 needed. Refresh (tRFC of 16 cycles plus about 8 to close the rows, every 975 cycles) costs about 2.5%.
    * - read request to DFI
      - 6 cycles, against 7 allowed
    * - header round trip
