@@ -138,7 +138,8 @@ A packet is dropped whole and counted, with every beat still accepted, in two ca
   is read for the egress stream. The 288 cells cover the 255 cells that can still be
   waiting in staging and one largest packet, so a VOQ never holds more than
   ``QUEUE_LIMIT`` cells. Seen from the ports, let ``W`` be the cells of the VOQ's
-  admitted packets that have fully arrived and not yet left on the egress stream. A
+  admitted packets that have fully arrived, have not yet left on the egress stream
+  and were not discarded by a flush (see `Errors`_). A
   packet is always admitted when ``W`` is at most ``QUEUE_LIMIT - 288`` at its first
   beat, and always dropped when ``W`` is more than ``QUEUE_LIMIT + 1``. In between,
   either can happen.
@@ -430,7 +431,7 @@ Cases where requests meet
    * - Refresh against a batch
      - When refresh is due, no new command is selected, the open rows are precharged and REFRESH is issued. Descriptors wait in their windows and keep their order.
    * - A register write during traffic
-     - ``T_*``, ``TPHY_WRLAT``, ``TRDDATA_EN`` and ``CREDIT_INIT`` writes while ``CONTROL.enable`` is 1 are refused. ``QUEUE_LIMIT`` takes effect for packets whose first beat comes at least 4 cycles after the write is taken (before ``reg_ack`` rises). A counter write clears the counter; an event in the same cycle is lost.
+     - ``T_*``, ``TPHY_WRLAT``, ``TRDDATA_EN`` and ``CREDIT_INIT`` writes while ``CONTROL.enable`` is 1 are refused. ``QUEUE_LIMIT`` takes effect for packets whose first beat comes at least 4 cycles after the write is taken (before ``reg_ack`` rises). A packet whose first beat came earlier but still waits to be judged behind a held beat can be judged by either value. A counter write clears the counter; an event in the same cycle is lost.
    * - A register read during traffic
      - Returns a value that the register held between the rise of ``reg_req`` and the rise of ``reg_ack``.
    * - A credit pulse and a request of one output in one cycle
