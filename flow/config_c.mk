@@ -14,3 +14,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_c.tcl
 
 # legalization and reset trees, then the scan enables of the cells that the reset tree moved
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize_c.tcl
+
+# the scan enables of the clock gates that the tree builder moved, then the repairs as for revision A
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_c.tcl
