@@ -50,8 +50,8 @@ $(C_ORFS_RESULTS)/1_2_yosys.v: $(C_FLOW_STAMP)
 C_FLOW_STAGE_SCRIPTS = \
   2_1_floorplan:flow/floorplan.tcl,flow/pins.tcl,flow/pdn.tcl,flow/scan_swap.tcl,flow/clock_gates_c.tcl \
   3_3_place_gp:flow/scan_stitch.tcl,flow/scan_stitch_c.tcl \
-  3_4_place_resized:flow/pre_resize.tcl,flow/reset_tree.tcl,flow/pre_resize_c.tcl \
-  4_1_cts:flow/post_cts.tcl \
+  3_4_place_resized:flow/pre_resize.tcl,flow/reset_tree.tcl,flow/pre_resize_c.tcl,flow/scan_enable_reach.tcl \
+  4_1_cts:flow/post_cts.tcl,flow/post_cts_c.tcl,flow/scan_enable_reach.tcl \
   5_1_grt:flow/fastroute.tcl \
   5_2_route:tools/post_detail_route.tcl,flow/extract.tcl \
   6_report:flow/final_report.tcl,flow/extract.tcl
