@@ -54,6 +54,27 @@ dict for {role count} $kept {
   puts "eco: kept $count $role"
 }
 
+# free the scan_en tree for the transition repair
+# The flow keeps the tree from its repairs and sizes it for A's limit of 1.2 ns. Moved sinks, such as the reset
+# synchronizer that the reset tree places in the middle of the strip, leave some of its nets over B's 0.8 ns (up to
+# 1.18 ns at sign-off), so the tree's nets and drivers lose their marks until the repairs are done.
+set tree_marks {}
+foreach net [$block getNets] {
+  if {![string match scan_enable_tree*_out [$net getName]] && $net ne [[$block findBTerm scan_en] getNet]} {
+    continue
+  }
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend tree_marks $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]} {
+    [$driver getInst] setDoNotTouch 0
+    lappend tree_marks [$driver getInst]
+  }
+}
+puts "eco: [llength $tree_marks] scan_en tree nets and drivers freed for the repair"
+
 # open the incremental routing session and clear the rows
 set_routing_layers -signal Metal2-Metal5
 global_route -start_incremental
@@ -62,12 +83,28 @@ remove_fillers
 # repair transitions
 # The slow corner's parasitics already carry the factor of 1.12, but a net that the repair changes is estimated at
 # nominal capacitance until it is routed, so the repair keeps 12% of the limit in hand.
+# The modes hold scan_en constant, which leaves the tree's nets without a transition in this timer, while sign-off
+# checks them too, so the repair runs with scan_en free and each mode gets its value back after it.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 12 -cap_margin 10
+set_mode func
+puts "eco: [dict size [slew_misses func_slow]] nets over the transition limit with scan_en free"
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
 
 # keep setup, then repair hold at both corners
 # Options that only the place and route tool knows come from its make include.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap {*}$::env(ECO_SETUP_OPTIONS)
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 {*}$::env(ECO_HOLD_OPTIONS)
+
+# mark the scan_en tree again
+foreach object $tree_marks {
+  $object setDoNotTouch 1
+}
 
 # sort the cells into added, removed, resized and unchanged
 set added {}
