@@ -22,15 +22,19 @@ Every figure below names the run that made it.
    * - Run
      - What was run
    * - layout run
-     - ``make flow-finish`` at commit ``b4a20fe``, whose layout inputs are those of ``81984e1``: the closed layout of revision A, with its DEF and scan chain list
+     - ``make flow-finish`` at commit ``5f031ef``, whose layout inputs later commits leave unchanged: the routed layout of revision A, with its DEF and scan chain list
    * - ECO run
-     - ``make eco`` on the database of the layout run: revision B by ECO (``runs/eco_b.rst``)
+     - ``make eco`` at commit ``3a80f7e`` on the database of the layout run: revision B by ECO (``runs/eco_b.rst``)
+   * - C's layout run
+     - ``make flow-c-finish`` at commit ``6565be9``: the routed layout of revision C, with its DEF and scan chain list
    * - views run
-     - ``make views-a views-b`` on the databases of the layout and ECO runs, 2026-12-24, 4 threads, 2 min a revision
-   * - closing sign-off run
-     - ``make signoff`` from a clean checkout of commit ``81984e1`` (2026-12-24, SIGNOFF PASS for ``pbc``), recorded in the run record "Revision A closure"
+     - ``make views-a`` on the database of the layout run (2026-12-25, in the make of A's sign-off run), and ``make views-b`` and ``make views-c`` on the databases of the ECO run and C's layout run (2026-12-26), 4 threads, 1 to 2 min a revision
+   * - A's sign-off run
+     - ``make signoff SIGNOFF_ARGS=--record JOBS=8`` on the build of commit ``5f031ef`` (2026-12-25, 22:27 to 23:16 UTC, SIGNOFF PASS for ``pbc``), on the layout of the layout run, recorded in the run record "CONTROL range check and outstanding reads"
    * - measure run
-     - ``make measure`` on the layout of the closing sign-off run, recorded in the same run record
+     - ``make measure`` on the layout of the layout run, in the same make as A's sign-off run
+   * - C's sign-off run
+     - ``make signoff-c SIGNOFF_ARGS=--record`` on C's layout run (2026-12-26, 01:22 to 02:14 UTC, SIGNOFF PASS for ``pbc_c``), recorded in the same run record as A's
 
 Outline and pins
 ----------------
@@ -102,7 +106,8 @@ Supply
 ------
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps: 70 of each,
-2.2 um wide, running north to south over the whole height (y = 10.71 to 1,516.41 um).
+2.2 um wide, running north to south over the whole height (y = 10.71 to 1,516.41 um for
+``VSS`` and 11.12 to 1,516.00 um for ``VDD``).
 They stand in pairs every 75.6 um, ``VSS`` with its west edge at x = 22.58 + 75.6 k um
 and ``VDD`` at x = 28.78 + 75.6 k um, for k = 0 to 69 (layout run). The SRAMs'
 supplies join them inside the block, so these two nets are all that you connect.
@@ -123,16 +128,16 @@ generator, a macro grid on the instance that holds only ``add_pdn_connect -layer
      - Value
      - Run
    * - Power at the workload
-     - 143.2 mW (about 119 mA a rail at 1.2 V)
-     - closing sign-off run
+     - 147.4 mW (about 123 mA a rail at 1.2 V)
+     - A's sign-off run
    * - The block's own static IR drop, worst rail, each TopMetal1 strap an ideal source along its whole length
-     - 1.47 mV (0.12% of 1.2 V)
-     - closing sign-off run
+     - 1.39 mV (0.12% of 1.2 V)
+     - A's sign-off run
    * - Drop along a TopMetal1 strap fed at both ends (14.5 ohm, about 2.2 mA)
      - about 4 mV
      - worked out by hand, not measured
    * - The block's drop with its straps fed at both ends
-     - about 5.5 mV (0.46% of 1.2 V)
+     - about 5.4 mV (0.45% of 1.2 V)
      - worked out by hand, not measured
    * - Left for the chip's grid, of the 3% per rail
      - 1.5% (18 mV)
@@ -140,7 +145,7 @@ generator, a macro grid on the instance that holds only ``add_pdn_connect -layer
 
 The drops of the two levels add up, so the chip's grid from its supply to the
 TopVia2 on the block's straps may drop at most 1.5% on each rail. A strap fed at one
-end only drops about 16 mV, which takes the block to about 17.5 mV, nearly its whole
+end only drops about 16 mV, which takes the block to about 17.4 mV, nearly its whole
 share, and a strap left unconnected takes it further.
 
 Routing layers
@@ -173,28 +178,28 @@ from an ideal edge at its clock pin, with no driving cell.
      - Clock tree path of the timing model, min to max
    * - ``core_clk``
      - slow
-     - 2.447 ns
-     - 2.179 to 2.549 ns
+     - 2.261 ns
+     - 2.023 to 2.379 ns
    * - ``core_clk``
      - typ
-     - 1.571 ns
-     - 1.395 to 1.629 ns
+     - 1.477 ns
+     - 1.338 to 1.554 ns
    * - ``core_clk``
      - fast
-     - 1.065 ns
-     - 0.940 to 1.119 ns
+     - 1.022 ns
+     - 0.928 to 1.097 ns
    * - ``reg_clk``
      - slow
-     - 0.776 ns
-     - 0.767 to 0.784 ns
+     - 0.747 ns
+     - 0.742 to 0.752 ns
    * - ``reg_clk``
      - typ
-     - 0.511 ns
-     - 0.507 to 0.515 ns
+     - 0.492 ns
+     - 0.489 to 0.495 ns
    * - ``reg_clk``
      - fast
-     - 0.361 ns
-     - 0.360 to 0.364 ns
+     - 0.348 ns
+     - 0.344 to 0.352 ns
 
 The mean leaves out the SRAMs and clock gates, as sign-off does. The timing model's
 clock tree paths cover every clock pin, SRAMs included, and are given here for a
@@ -246,8 +251,8 @@ Port timing
 -----------
 
 Every budget counts from the mean arrival of the port's clock at the block's
-registers, as given in `Clocks`_, and every port register lies within 0.10 ns of that
-arrival at both corners: within 0.089 ns at the slow corner and 0.050 ns at the fast one
+registers, as given in `Clocks`_, and every port register lies within 0.11 ns of that
+arrival at both corners: within 0.105 ns at the slow corner and 0.050 ns at the fast one
 (measure run). The functional constraints give these budgets, with a setup uncertainty
 of 0.24 ns and a hold uncertainty of 0.04 ns (0.06 ns in B), a load of 0.020 pF on
 every output and a transition limit of 1.2 ns (0.8 ns in B).
@@ -301,14 +306,14 @@ and must hold the previous value up to the edge itself.
      - Setup slack, slow corner
      - Hold slack, fast corner
    * - DFI outputs
-     - 3.685 ns
-     - 0.086 ns
+     - 3.330 ns
+     - 0.056 ns
    * - DFI inputs
-     - 2.832 ns
-     - 0.047 ns
+     - 2.708 ns
+     - 0.087 ns
 
-The input hold slack is small, so keep your PHY's outputs to the block from changing
-before the edge at the block's registers, at the fast corner too.
+Both hold slacks are small, so hold your PHY to the hold budgets above at the fast
+corner too.
 
 Scan and test mode
 ------------------
@@ -355,7 +360,7 @@ Fill and density
 ----------------
 
 The rows are closed with filler cells, but the block has no metal, Activ or GatPoly
-fill, and the kit's density rules were not run on it (closing sign-off run). Fill and density
+fill, and the kit's density rules were not run on it (A's sign-off run). Fill and density
 are left to the chip: run your fill over the block's area on the merged GDS, with the
 block's shapes as keep-out, and check density on the chip.
 
@@ -379,15 +384,16 @@ an ECO on A's routed database.
      - 0.8 ns
    * - Layout
      - the routed layout
-     - an ECO on A's routed database: 243 instances added, resized or moved, of the 3,000 allowed (ECO run)
+     - an ECO on A's routed database: 228 instances added, resized or moved, of the 3,000 allowed (ECO run)
    * - Pins, outline, clock tree, SRAM placement, power grid
      - as above
      - the same as A
 
 The figures in the sections above are A's. Because B keeps A's pins, outline and
 grid, a chip floorplanned and powered with A's abstract takes B's views unchanged.
-B's clock latency and DFI margins differ from A's by a few picoseconds, because the
-ECO's router moved short pieces of clock wire and laid new wires beside clock nets.
+B's clock latency differs from A's by a few picoseconds, because the ECO's router
+moved a short piece of one clock net and laid new wires beside clock nets. Its DFI
+output setup slack is 20 ps lower than A's.
 Take B's timing models, constraints and clock latency from B's own views.
 
 .. list-table:: Revision B's clock latency and DFI margins, views run
@@ -398,29 +404,28 @@ Take B's timing models, constraints and clock latency from B's own views.
      - Typ corner
      - Fast corner
    * - ``core_clk`` mean arrival at the registers
-     - 2.451 ns
-     - 1.574 ns
-     - 1.067 ns
+     - 2.264 ns
+     - 1.479 ns
+     - 1.023 ns
    * - ``core_clk`` clock tree path of the timing model, min to max
-     - 2.184 to 2.566 ns
-     - 1.397 to 1.637 ns
-     - 0.942 to 1.121 ns
+     - 2.023 to 2.398 ns
+     - 1.337 to 1.567 ns
+     - 0.927 to 1.106 ns
    * - ``reg_clk`` mean arrival at the registers
-     - 0.776 ns
-     - 0.511 ns
-     - 0.361 ns
+     - 0.749 ns
+     - 0.493 ns
+     - 0.349 ns
    * - DFI outputs, setup slack (slow) and hold slack with 60 ps (fast)
-     - 3.673 ns
+     - 3.310 ns
      -
-     - 0.066 ns
+     - 0.046 ns
    * - DFI inputs, setup slack (slow) and hold slack with 60 ps (fast)
-     - 2.832 ns
+     - 2.708 ns
      -
-     - 0.027 ns
+     - 0.068 ns
 
-B's DFI input hold slack at the fast corner, 0.027 ns, is the smallest margin that
-the PHY sees: keep its outputs to the block stable up to the edge at the block's
-registers.
+B's DFI output hold slack at the fast corner, 0.046 ns, is the smallest margin that
+the PHY sees, so hold the PHY to the output hold budget at the fast corner.
 
 Revision C
 ----------
@@ -429,8 +434,7 @@ Revision C cuts the workload power by clock gating. It has A's function, ports, 
 order, outline, SRAM placement and supply grid, and B's hold uncertainty and
 transition limit, with a synthesis, placement, clock tree and routing of its own.
 Floorplan and power the chip with A's abstract, and take C's views for everything
-else. The figures below are from C's views run on the layout of commit ``4bfb827``
-and from C's sign-off run.
+else. The figures below are from C's layout run and the views run on it.
 
 .. list-table:: What differs in revision C
    :header-rows: 1
@@ -442,35 +446,35 @@ and from C's sign-off run.
      - 16 in the RTL
      - 1,526: the RTL's 16 and 1,510 that synthesis made from load enables, each with its test enable on ``scan_en``
    * - Workload power (sign-off, typical corner)
-     - 143.2 mW
-     - see the README's table for C
+     - 147.4 mW
+     - 98.1 mW (C's sign-off run)
    * - ``core_clk`` mean arrival at the registers, slow, typ, fast
-     - 2.447, 1.571, 1.065 ns
-     - 2.577, 1.671, 1.153 ns
+     - 2.261, 1.477, 1.022 ns
+     - 2.919, 1.867, 1.262 ns
    * - ``core_clk`` clock tree path of the timing model, slow, min to max
-     - 2.179 to 2.549 ns
-     - 2.283 to 2.676 ns
+     - 2.023 to 2.379 ns
+     - 2.685 to 3.047 ns
    * - ``core_clk`` clock tree path, typ and fast, min to max
-     - 1.395 to 1.629 ns, 0.940 to 1.119 ns
-     - 1.491 to 1.750 ns, 1.030 to 1.212 ns
+     - 1.338 to 1.554 ns, 0.928 to 1.097 ns
+     - 1.713 to 1.941 ns, 1.152 to 1.317 ns
    * - ``reg_clk`` mean arrival, slow, typ, fast
-     - 0.776, 0.511, 0.361 ns
-     - 0.600, 0.400, 0.286 ns
+     - 0.747, 0.492, 0.348 ns
+     - 0.583, 0.387, 0.278 ns
    * - DFI outputs, setup slack (slow), hold slack with 60 ps (fast)
-     - 3.673 and 0.066 ns (B)
-     - 3.294 and 0.084 ns
+     - 3.310 and 0.046 ns (B)
+     - 3.628 and 0.106 ns
    * - DFI inputs, setup slack (slow), hold slack with 60 ps (fast)
-     - 2.832 and 0.027 ns (B)
-     - 2.529 and 0.130 ns
+     - 2.708 and 0.068 ns (B)
+     - 2.606 and 0.133 ns
    * - Scan chains
      - 17, order by A's placement
      - 17 on the same ports and clocks, order by C's placement (C's chain list)
 
-The gates add about 0.1 ns to ``core_clk``'s arrival at the slow corner, so balance
-your tree to C's latency, not A's. Take C's timing models and constraints from C's
-own views. A gate passes the clock while ``scan_en`` is 1, so every flop shifts in
-the shift mode as in A. The static IR drop at C's lower power is given in the
-README's table for C.
+``core_clk`` reaches C's registers about 0.66 ns later than A's at the slow corner,
+so balance your tree to C's latency, not A's. Take C's timing models and constraints
+from C's own views. A gate passes the clock while ``scan_en`` is 1, so every flop
+shifts in the shift mode as in A. C's static IR drop is 1.50 mV (0.13% of 1.2 V) in
+C's sign-off run, with each strap an ideal source as for A.
 
 Views
 -----
@@ -482,7 +486,7 @@ reads every view back. They are build outputs and are
 not kept in the repository. The corners are slow (cells at 1.08 V and 125 C),
 fast (1.32 V and -40 C, SRAMs at -55 C) and typ (1.20 V and 25 C).
 
-.. list-table:: Views of one revision, sizes from the views run
+.. list-table:: Views of one revision, sizes from the views run (A and B, and C's in parentheses where they differ)
    :header-rows: 1
 
    * - File
@@ -490,19 +494,19 @@ fast (1.32 V and -40 C, SRAMs at -55 C) and typ (1.20 V and 25 C).
      - Size
    * - ``pbc.gds``
      - the layout as the flow wrote it, SRAMs merged
-     - 203 MB
+     - 208 MB (199 MB)
    * - ``pbc.lef``
      - abstract: outline, pins on their layers with antenna data, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
      - 0.6 MB
    * - ``pbc.v``
-     - netlist of every cell with a signal pin, the 73 antenna diodes included, fill left out
-     - 29 MB
+     - netlist of every cell with a signal pin, the 58 antenna diodes included (30 in C), fill left out
+     - 29 MB (28 MB)
    * - ``pbc_slow.spef``, ``pbc_typ.spef``, ``pbc_fast.spef``
      - parasitics: one extraction with the kit's rules, with the capacitance unit scaled to 1.12 pF at slow and 0.88 pF at fast
-     - 167 MB each
+     - 170 MB each (159 MB)
    * - ``pbc_slow.lib``, ``pbc_typ.lib``, ``pbc_fast.lib``
      - timing models of the functional mode, each written in a session of its own with that corner's libraries alone, and without driving cells
-     - 3.1 MB each
+     - 3.1 MB each (3.0 to 3.1 MB)
    * - ``pbc_func_<corner>.sdc``, ``pbc_shift_<corner>.sdc``
      - constraints for integration, one for each mode and corner
      - 0.3 MB each
@@ -517,7 +521,8 @@ budget as the budget plus or minus the measured clock latency of the corner, whi
 each file states at its top with the script that wrote it. Like the timing models,
 they set no driving cell. Sign-off counts from one register's arrival with the
 constraints' 5% derates applied to it, so a port path timed with these files reads up
-to 5% of the latency (0.12 ns at the slow corner) more slack than at sign-off.
+to 5% of the latency (0.11 ns at the slow corner, 0.15 ns in C) more slack than at
+sign-off.
 
 The timing models hold the functional mode only, with ``scan_en`` and ``test_mode`` at
 0. Their writer leaves out the exceptions that end at a clock (the crossings between
