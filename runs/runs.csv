@@ -19,3 +19,8 @@ release_1_0_b,2026-12-24 16:47,signoff,0.103,0.000,0.064,0,0,2355254,100090
 c_first_layout,2026-12-25 01:12,signoff power slack electrical clocks,0.121,0.000,0.093,0,n/a,n/a,85591
 closure_c,2026-12-25 03:56,signoff,0.240,0.000,0.095,0,0,2363000,85591
 release_1_1_attempt_a,2026-12-25 08:54,signoff,0.117,0.000,0.084,0,0,2354030,100090
+mend_a,2026-12-25 23:16,signoff,0.067,0.000,0.086,0,0,2361148,100257
+mend_c_first,2026-12-25 23:47,signoff stopped after electrical failed,n/a,n/a,n/a,0,n/a,n/a,85695
+mend_b_first,2026-12-26 00:14,signoff stopped after electrical failed,n/a,n/a,n/a,0,n/a,n/a,100257
+mend_b,2026-12-26 01:18,signoff,0.067,0.000,0.030,0,0,2362537,100257
+mend_c,2026-12-26 02:14,signoff,0.100,0.000,0.080,0,0,2358319,85695
