@@ -286,10 +286,20 @@ The views of A, B and C were built and read back, and the read-back's failing ca
 failed as it must. ``make unit`` passed all 9 unit testbenches on the mended RTL, and
 ``make unit-c`` all 8 on the units synthesized with C's gating.
 
+The kit's antenna deck, made stricter so that a diode counts only on the layers that
+reach it (``make antenna-strict-a antenna-strict-b``, one core each, beside the runs
+above), found no item on A's GDS (deck 3,164 s) nor on B's (3,658 s)::
+
+    antenna-strict: 31 rules in the report
+    antenna-strict: PASS, 0 items
+
+``.ci/run`` on a clean clone of commit ``f7b4f42`` with an empty HOME passed in 53
+minutes (02:22 to 03:16 UTC on 2026-12-26), the directed testbenches and their failing
+cases included.
+
 Not run
 -------
 
 * No release run: these are ``--record`` runs in the working build, and the whole
   ``make signoff`` was not run from a clean checkout after the mend.
-* ``.ci/run`` on a clean clone after the mend.
 * The kit's extra DRC rules and the density rules (no fill).
