@@ -333,7 +333,7 @@ Power and current figures are estimates from the stated assumptions.
    * - K11
      - The chip integrator's view. The supply pins stay the TopMetal1 straps over the whole height, and the chip joins them from TopMetal2, so removing the core Metal5 straps changes neither the pins nor a layer that the chip uses. The block's static drop depends on where the chip's TopMetal2 joins the straps, though. A strap of 0.021 ohm a square over 1,515 um has 14.5 ohm and carries about 2.2 mA (about 1.5 mA from an estimated 130 mW of cells over the 70 straps of each net, and about 0.7 mA from the SRAMs below at about 40 pJ an access). Fed at one edge it drops about 16 mV, 1.5% of 1.08 V, fed at both edges 4 mV, and with TopMetal2 at a pitch like its own almost nothing. The specification gives the block the whole 3% and states no source model, while the chip's drop adds to the block's. The pins hold, and the block's share of the IR limit is unproven.
      - minor
-     - The specification gives the block 1.5% of the 3% with every strap fed from TopMetal2 at both ends (Power grid), and the integration notes give these crossings and the block's drop there, about 5.5 mV, worked out by hand. The static IR analysis takes each strap as an ideal source along its whole length, so no run has measured the straps' own drop.
+     - The specification gives the block 1.5% of the 3% with every strap fed from TopMetal2 at both ends (Power grid), and the integration notes give these crossings and the block's drop there, about 5.4 mV, worked out by hand. The static IR analysis takes each strap as an ideal source along its whole length, so no run has measured the straps' own drop.
      - static IR analysis of the routed database with the straps as ideal sources, and the straps' drop by hand; the block's abstract checked for supply pins on TopMetal1 only and no TopMetal2 shape
    * - K12
      - The core grid now has the figures of the flow's stock grid for the kit, 0.44 um Metal1 rails joined straight to 2.2 um TopMetal1 straps at 75.6 um. The requirements count stock settings alone as no implementation and let the grid use Metal5 and TopMetal1. The SRAM straps, the choice of pins and the rejected trials with their figures make the grid the design's own, and K8 shows that the stock pitch carries the rails with margin. The case holds.

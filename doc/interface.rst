@@ -227,7 +227,7 @@ Setting ``CONTROL.enable`` starts initialization. The block asserts
 ``dfi_init_complete`` is already 1, ``dfi_init_start`` is 1 for one cycle. It then
 runs the JEDEC sequence, in DRAM clocks (tCK = 4 ns):
 
-#. CKE low for at least ``T_INIT`` clocks: CKE rises ``ceil(T_INIT / 2) + 3`` cycles after ``dfi_init_start`` falls.
+#. CKE low for at least ``T_INIT`` clocks: CKE rises ``max(ceil(T_INIT / 2), 1) + 3`` cycles after ``dfi_init_start`` falls.
 #. CKE high, NOPs for 100 clocks (400 ns).
 #. PRECHARGE ALL, then ``T_RP + 1`` clocks.
 #. EMR2, EMR3, EMR1 (``14'h0004``), MR with DLL reset (``14'h0743``), each followed by ``T_MRD`` clocks.
@@ -449,8 +449,8 @@ When a returned header cannot frame its VOQ (both halves uncorrectable or invali
 halves disagree, or the length is more than the VOQ's readable cells), the header
 cell is discarded with its credit returned, every readable cell of that VOQ is
 discarded unread, and ``HEADER_FLUSH`` counts the event. Seen from the ports, the
-header's packet and every later packet of that VOQ that was readable (all its cells
-written to DRAM) when the header returned are lost, and the VOQ's other packets are
+header's packet and every later packet of that VOQ that was readable (it and every
+packet that arrived before it written to DRAM) when the header returned are lost, and the VOQ's other packets are
 served normally. A packet that arrived before the flush can therefore go either way.
 The VOQ is requested again only after the discarded header has drained, that is after
 every packet that its output requested before the header has been read out of the
@@ -574,7 +574,7 @@ refused. A refused write leaves its register unchanged and sets ``STATUS.refused
      - ``T_REFI``
      - RW
      - 1,950
-     - Bits 11:0. A write below 100 is refused. Must exceed ``T_RFC`` plus the time that closing the rows before a REFRESH can take, ``max(T_WR + 8, T_RAS, T_RTP + 2) + T_RP + 5`` clocks (21 at the reset values), or ``T_RC + 3`` if that is more. With less, refresh takes nearly every cycle and little or no traffic moves.
+     - Bits 11:0. A write below 100 is refused. Must be at least ``max(C + T_RFC, T_FAW + 1, T_RRD + 1) + A + T_RCD + 16`` and at least ``T_WTR + 9`` (94 at the reset values). ``C`` is the time that closing the rows before a REFRESH can take, ``max(T_WR + 8, T_RAS, T_RTP + 2) + T_RP + 5``, or ``T_RC + 3`` if that is more. ``A`` is the time that eight ACTIVATEs can take, ``max(7 R, 3 R + T_FAW + 1)`` with ``R = max(T_RRD + 1, 2)``. With less, a refresh interval can end before its first READ or WRITE, and traffic can stop.
    * - ``0x01B``
      - ``T_MRD``
      - RW
