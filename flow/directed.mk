@@ -71,3 +71,34 @@ directed-case-%:
 
 directed-case-run-%:
 	$(call directed_verilator,$(directed_$*_bench) on the changed copy,$(DIRECTED_DIR)/case/$*,$*,$(patsubst $(directed_$*_case_file),$(DIRECTED_DIR)/case/$*/$(notdir $(directed_$*_case_file)),$(DIRECTED_RTL)))
+
+# T_REFI limit of the interface specification: random timing settings with T_REFI 0 to 4 clocks above the limit
+# must all deliver their packets, and the example setting with T_REFI one clock above T_RFC plus the closing time
+# must stop. The bench is built at -O1, because the check is many short runs of the whole block.
+REFRESH_LIMIT_DIR ?= $(BUILD)/refresh_limit
+REFRESH_LIMIT_SEEDS ?= 5000
+REFRESH_LIMIT_JOBS ?= 14
+REFRESH_LIMIT_VERILATE = $(subst -O0,-O1,$(UNIT_VERILATE))
+REFRESH_LIMIT_BENCH = $(REFRESH_LIMIT_DIR)/obj/Vpbc_refresh_limit_tb
+
+.PHONY: refresh-limit refresh-limit-case
+
+$(REFRESH_LIMIT_BENCH): tb/directed/pbc_refresh_limit_tb.sv tb/pbc_dram_model.sv $(DIRECTED_RTL)
+	@echo "refresh-limit: building the bench in $(REFRESH_LIMIT_DIR)"
+	mkdir -p $(REFRESH_LIMIT_DIR)
+	$(REFRESH_LIMIT_VERILATE) --Mdir $(REFRESH_LIMIT_DIR)/obj --top-module pbc_refresh_limit_tb $(UNIT_MODELS) \
+	  $(DIRECTED_RTL) tb/pbc_dram_model.sv tb/directed/pbc_refresh_limit_tb.sv > $(REFRESH_LIMIT_DIR)/build.log 2>&1
+
+refresh-limit: $(REFRESH_LIMIT_BENCH)
+	@echo "refresh-limit: $(REFRESH_LIMIT_SEEDS) random settings, $(REFRESH_LIMIT_JOBS) at a time"
+	@flow/refresh_limit.sh $(REFRESH_LIMIT_BENCH) $(REFRESH_LIMIT_DIR)/sweep $(REFRESH_LIMIT_SEEDS) $(REFRESH_LIMIT_JOBS)
+
+refresh-limit-case: $(REFRESH_LIMIT_BENCH)
+	@echo "refresh-limit: the example setting at T_REFI 100 must stop"
+	mkdir -p $(REFRESH_LIMIT_DIR)/case
+	! $(REFRESH_LIMIT_BENCH) +setting=example +seed=1 +offset=-148 > $(REFRESH_LIMIT_DIR)/case/run.log 2>&1
+	@grep -q -E '^FAIL pbc_refresh_limit_tb: traffic stopped: 0 of 12 packets' $(REFRESH_LIMIT_DIR)/case/run.log || \
+	  { echo "refresh-limit: the example setting did not stop as it must, see $(REFRESH_LIMIT_DIR)/case/run.log"; exit 1; }
+	@grep -q -E 'T_REFI 100 ' $(REFRESH_LIMIT_DIR)/case/run.log || \
+	  { echo "refresh-limit: the example setting did not run at T_REFI 100"; exit 1; }
+	@echo "refresh-limit: the example setting stopped at T_REFI 100, as it must"
