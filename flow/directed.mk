@@ -72,9 +72,10 @@ directed-case-%:
 directed-case-run-%:
 	$(call directed_verilator,$(directed_$*_bench) on the changed copy,$(DIRECTED_DIR)/case/$*,$*,$(patsubst $(directed_$*_case_file),$(DIRECTED_DIR)/case/$*/$(notdir $(directed_$*_case_file)),$(DIRECTED_RTL)))
 
-# T_REFI limit of the interface specification: random timing settings with T_REFI 0 to 4 clocks above the limit
-# must all deliver their packets, and the example setting with T_REFI one clock above T_RFC plus the closing time
-# must stop. The bench is built at -O1, because the check is many short runs of the whole block.
+# T_REFI limit of the interface specification: random timing settings and packet patterns with T_REFI 0 to 4
+# clocks above the limit must all deliver their packets, and the example setting with T_REFI one clock above
+# T_RFC plus the closing time must stop. The bench is built at -O1, because the check is many short runs of the
+# whole block.
 REFRESH_LIMIT_DIR ?= $(BUILD)/refresh_limit
 REFRESH_LIMIT_SEEDS ?= 5000
 REFRESH_LIMIT_JOBS ?= 14

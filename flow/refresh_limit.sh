@@ -10,10 +10,23 @@ jobs=$4
 rm -rf "$folder"
 mkdir -p "$folder"
 
-# run each seed at 0 to 4 clocks above the limit
-seq 1 "$seeds" | xargs -P "$jobs" -I{} sh -c \
-  'timeout 300 "$0" +setting=random +seed={} +offset=$(( {} % 5 )) > "$1/seed_{}.log" 2>&1; echo $? > "$1/seed_{}.status"' \
-  "$bench" "$folder"
+# Each seed runs at 0 to 4 clocks above the limit. The packet pattern, the number of packets (12 or 40) and
+# whether delivered cells' credits are held back for 20,000 cycles follow from the seed, so that every
+# combination meets every offset.
+seq 1 "$seeds" | xargs -P "$jobs" -I{} sh -c '
+  seed={}
+  case $(( (seed / 5) % 5 )) in
+    0) pattern=uniform ;;
+    1) pattern=one_output ;;
+    2) pattern=one_queue ;;
+    3) pattern=long ;;
+    *) pattern=short ;;
+  esac
+  packets=$(( (seed / 25) % 2 == 0 ? 12 : 40 ))
+  hold=$(( seed % 7 == 0 ? 20000 : 0 ))
+  timeout 600 "$0" +setting=random +seed=$seed +offset=$(( seed % 5 )) +pattern=$pattern +packets=$packets \
+    +hold_credits=$hold > "$1/seed_$seed.log" 2>&1
+  echo $? > "$1/seed_$seed.status"' "$bench" "$folder"
 
 # every run must end with its pass line and exit status 0
 passed=0
@@ -32,6 +45,8 @@ done
 # settings whose limit is above the largest T_REFI run nothing
 skipped=$(grep -l 'nothing to run' "$folder"/seed_*.log 2>/dev/null | wc -l)
 slowest=$(grep -h 'packets delivered in' "$folder"/seed_*.log | awk '{print $6}' | sort -n | tail -1)
+dry=$(grep -h 'longest run of refresh intervals' "$folder"/seed_*.log | awk '{print $NF}' | sort -n | tail -1)
 echo "refresh-limit: $passed of $seeds settings passed, $failed failed, $skipped with a limit above 4095 not run;" \
-  "the slowest delivered its 12 packets in ${slowest:-no} cycles"
+  "the slowest delivered its packets in ${slowest:-no} cycles, and at most ${dry:-no} refresh intervals in a row" \
+  "passed without a READ or WRITE"
 [ $failed -eq 0 ] && [ $passed -eq "$seeds" ]

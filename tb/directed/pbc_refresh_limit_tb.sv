@@ -33,7 +33,6 @@ module pbc_refresh_limit_tb;
 
   // scenario
   localparam int T_INIT = 400;
-  localparam int PACKETS = 12;
   localparam int LENGTH_MAX = 1024;
   localparam longint CYCLE_LIMIT = 400000;
 
@@ -238,12 +237,16 @@ module pbc_refresh_limit_tb;
   endclass
 
   packet_c expected[64][$];
+  int sent;
   int delivered;
   int credits_owed[8];
+  longint credits_held_until;
 
   initial begin
+    sent = 0;
     delivered = 0;
     credits_owed = '{default: 0};
+    credits_held_until = 0;
   end
 
   // return the cells of each delivered packet as credits, one pulse a cycle for each output
@@ -251,7 +254,7 @@ module pbc_refresh_limit_tb;
     logic [7:0] pulse;
     pulse = '0;
     for (int o = 0; o < 8; o++) begin
-      if (credits_owed[o] > 0) begin
+      if (credits_owed[o] > 0 && cycle >= credits_held_until) begin
         pulse[o] = 1'b1;
         credits_owed[o]--;
       end
@@ -262,6 +265,7 @@ module pbc_refresh_limit_tb;
   task automatic send_packet(packet_c packet);
     @(posedge core_clk);
     expected[8 * packet.source + packet.output_port].push_back(packet);
+    sent++;
     for (int beat = 0; beat < packet.beats(); beat++) begin
       logic [127:0] word;
       logic [15:0] keep;
@@ -335,21 +339,38 @@ module pbc_refresh_limit_tb;
     end
   end
 
-  // column commands and refreshes on the DFI
+  // column commands and refreshes on the DFI, and the longest run of refresh intervals without a READ or WRITE
+  // while a packet was in the block and credits were returned
   longint columns;
   longint refreshes;
+  longint interval_columns;
+  int dry_intervals;
+  int dry_worst;
 
   initial begin
     columns = 0;
     refreshes = 0;
+    interval_columns = 0;
+    dry_intervals = 0;
+    dry_worst = 0;
   end
 
   function automatic void dfi_command(logic cs_n, logic [2:0] command);
     if (cs_n === 1'b0 && (command == COMMAND_READ || command == COMMAND_WRITE)) begin
       columns++;
+      interval_columns++;
     end
     if (cs_n === 1'b0 && command == COMMAND_REFRESH) begin
       refreshes++;
+      if (interval_columns == 0 && sent > delivered && cycle >= credits_held_until) begin
+        dry_intervals++;
+        if (dry_intervals > dry_worst) begin
+          dry_worst = dry_intervals;
+        end
+      end else begin
+        dry_intervals = 0;
+      end
+      interval_columns = 0;
     end
   endfunction
 
@@ -419,7 +440,10 @@ module pbc_refresh_limit_tb;
     int offset;
     int refi;
     int seed;
+    int packets;
+    int hold_cycles;
     string setting;
+    string pattern;
     logic [31:0] value;
     int count;
     longint start;
@@ -432,6 +456,12 @@ module pbc_refresh_limit_tb;
     void'($value$plusargs("setting=%s", setting));
     offset = 0;
     void'($value$plusargs("offset=%d", offset));
+    packets = 12;
+    void'($value$plusargs("packets=%d", packets));
+    pattern = "uniform";
+    void'($value$plusargs("pattern=%s", pattern));
+    hold_cycles = 0;
+    void'($value$plusargs("hold_credits=%d", hold_cycles));
     timing = TIMING_RESET;
     if (setting == "random") begin
       for (int i = 0; i < TIMINGS; i++) begin
@@ -464,6 +494,7 @@ module pbc_refresh_limit_tb;
              timing[WTR]);
     $display("  T_RTP %0d T_RFC %0d, limit %0d, T_REFI %0d (limit %s%0d)", timing[RTP], timing[RFC], limit, refi,
              refi >= limit ? "+" : "-", refi >= limit ? refi - limit : limit - refi);
+    $display("  %0d packets, pattern %s, credits held for %0d cycles", packets, pattern, hold_cycles);
 
     // resets
     core_rst_n = 1'b0;
@@ -507,23 +538,47 @@ module pbc_refresh_limit_tb;
     end
     $display("[%0d] DDR2 initialized", cycle);
 
-    // packets of random length from random sources to random outputs, then wait for all of them
+    // packets of the pattern, with the credits of delivered cells held back for a while, then wait for all of them
     start = cycle;
-    for (int number = 1; number <= PACKETS; number++) begin
+    credits_held_until = cycle + hold_cycles;
+    for (int number = 1; number <= packets; number++) begin
       packet_c packet;
-      packet = new(number, 1 + int'($urandom % LENGTH_MAX), int'($urandom % 8), int'($urandom % 8));
+      int length;
+      int source;
+      int output_port;
+      length = 1 + int'($urandom % LENGTH_MAX);
+      source = int'($urandom % 8);
+      output_port = int'($urandom % 8);
+      case (pattern)
+        "uniform": begin
+        end
+        "one_output": output_port = 0;
+        "one_queue": begin
+          source = 0;
+          output_port = 0;
+        end
+        "long": length = LENGTH_MAX;
+        "short": length = 1 + int'($urandom % 48);
+        default: begin
+          fail($sformatf("bench: unknown pattern %s", pattern));
+          finish();
+        end
+      endcase
+      packet = new(number, length, source, output_port);
       send_packet(packet);
     end
-    while (delivered < PACKETS && cycle - start < CYCLE_LIMIT) begin
+    while (delivered < packets && cycle - start < CYCLE_LIMIT) begin
       wait_cycles(100);
     end
-    if (delivered < PACKETS) begin
+    if (delivered < packets) begin
       fail($sformatf("traffic stopped: %0d of %0d packets delivered in %0d cycles, %0d READ or WRITE, %0d REFRESH",
-                     delivered, PACKETS, cycle - start, columns, refreshes));
+                     delivered, packets, cycle - start, columns, refreshes));
     end else begin
       $display("[%0d] %0d packets delivered in %0d cycles, %0d READ or WRITE, %0d REFRESH", cycle, delivered,
                cycle - start, columns, refreshes);
     end
+    $display("longest run of refresh intervals without a READ or WRITE while a packet was in the block: %0d",
+             dry_worst);
     finish();
   end
 
