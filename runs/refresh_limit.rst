@@ -142,7 +142,8 @@ not part of a make target.
 Not done
 --------
 
-No layout, sign-off run or CI run was made for this change, because the RTL,
-constraints and layouts are unchanged. ``make refresh-limit`` is outside ``make
-test``. The T_INIT and flush passages were corrected from the RTL and the reports of
+No layout was made for this change, because the RTL, constraints and layouts are
+unchanged. Release 1.1 was made from commit ``dd5585d``, which holds the corrected
+documents and the first form of the bench (``runs/release_1_1.rst``).
+``make refresh-limit`` is outside ``make test``. The T_INIT and flush passages were corrected from the RTL and the reports of
 the simulations that found them, and not run again here.

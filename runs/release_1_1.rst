@@ -1,11 +1,113 @@
 Release 1.1
 ===========
 
-Release 1.1 is to ship revisions A, B and C from one clean-checkout ``make signoff``
-with ``SIGNOFF_ARGS=--release``, in which each revision's whole run is a release run
-and each revision's project checks pass. It has not been made. This record holds the
-first attempt, which ran out of memory, and the change to ``make signoff`` that
-followed.
+Release 1.1 ships revisions A, B and C, laid out from the RTL as mended at commit
+``ef3b78b`` (``runs/register_read_mend.rst``). It was made on 2026-12-26 from a clean
+clone of commit ``dd5585d``, placed beside the project's own checkout so that the
+sign-off command's ``lock`` check compared the project with its locked files, with its
+build folder a link to an empty folder under ``/var/cache``::
+
+    make signoff SIGNOFF_ARGS=--release JOBS=8
+
+The make ran A's and C's flows side by side from synthesis, then the three whole
+sign-off runs one after another as release runs on 11 threads
+(``signoff run signoff/<revision>.toml -j 11 --release``), each beside lighter steps on
+4 threads: A's beside B's ECO and C's project checks, C's beside the project's checks
+of A and B and the views of A and C, B's beside B's views, and then the read-back
+checks of all views. The commits after ``dd5585d`` change the ``T_REFI`` limit's
+testbench, run records and the README only.
+
+Release, 2026-12-26
+-------------------
+
+.. list-table:: Steps and times (UTC)
+   :header-rows: 1
+
+   * - Step
+     - From
+     - To
+     - Result
+   * - A's and C's flows from an empty build folder, synthesis included
+     - 04:50:34
+     - about 05:00
+     - the same final DEF, final netlist and synthesis netlist as the working build, for A and for C
+   * - A's release run, ``-j 11 --release``
+     - 05:00:09
+     - 06:00:25
+     - SIGNOFF PASS ``pbc``, 30 passed (3,616 s)
+   * - B's ECO, comparison with A and its failing case; C's project checks, C's comparison with A and its failing case
+     - beside A's run
+     -
+     - all pass; both moved-SRAM cases fail as they must
+   * - C's release run, ``-j 11 --release``
+     - 06:00:43
+     - 07:03:27
+     - SIGNOFF PASS ``pbc_c``, 31 passed (3,764 s)
+   * - A's and B's project checks, views of A and C
+     - beside C's run
+     -
+     - all pass; every failing case fails
+   * - B's release run, ``-j 11 --release``
+     - 07:14:07
+     - 08:12:52
+     - SIGNOFF PASS ``pbc_b``, 31 passed (3,525 s)
+   * - B's views, the read-back checks of all views and their failing case
+     - beside B's run and after it
+     - 08:14:40
+     - every view of A, B and C read back; the failing case fails on the missing pin, the cut Liberty, the sourced helper and the outline
+
+The whole make took 3 h 24 min and ended with exit status 0. The machine used at most
+39.0 GB, at 06:49 during C's run (used memory sampled every 20 s).
+
+::
+
+    SIGNOFF PASS pbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pbc_c: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pbc_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Each report marks its run as a release (``"release": true``) with no check left out.
+``lock`` compared the project with its locked files in each run (3 of 3 items).
+``record`` found every figure equal to ``runs/signoff.csv`` (A 26 of 26, C 26 of 26,
+B 27 of 27), so the figures of the release are those of the whole runs with
+``--record`` in ``runs/register_read_mend.rst`` and in the README. ``frozen`` found no
+change against A's routed database as this make rebuilt it (C 4 of 4 items, B 6 of 6).
+The check lines with their times are in ``runs/release_1_1.txt``.
+
+.. list-table:: Figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+     - C
+   * - Setup slack, slow corner, func (ns)
+     - +0.067
+     - +0.067
+     - +0.100
+   * - Hold slack, fast corner (ns; B with its 60 ps margin)
+     - +0.086
+     - +0.030
+     - +0.080
+   * - Power (mW)
+     - 147.4
+     - 147.4
+     - 98.1
+   * - Static IR drop (mV)
+     - 1.39
+     - 1.39
+     - 1.50
+   * - Changed instances against A (added, removed, resized, moved)
+     -
+     - 228 (125, 0, 77, 26)
+     -
+
+The flows and the ECO wrote, byte for byte, the same final DEF and netlist as the
+working build for A (SHA-256 ``c51dd0fe0e65...``, ``5ef80d44a65a...``, synthesis
+``f8cebbc4ba19...``), for C (``9e25006fe503...``, ``f82db43f0916...``, synthesis
+``f9a87172b193...``) and for B (``efaee24c667b...``, ``3735c650de44...``). The GDS files
+of A, B and C differ from the working build's only in the dates of the library and
+structure headers: ``make gds-compare`` found the same 20,642,868 records for A,
+20,652,192 for B and 19,633,636 for C.
 
 First attempt, 2026-12-25
 -------------------------
@@ -97,12 +199,20 @@ on 11 threads, each beside lighter steps on 4 threads: A's beside B's ECO and C'
 project checks, C's beside the project's checks of A and B and the views of A and C,
 B's beside B's views, and then the read-back checks of all views. From the times
 above (flows 14 min, a whole run about 2 h on 7 threads beside another), the whole
-make is expected to take about five and a half hours. It has not been run yet.
+make was expected to take about five and a half hours. The release above took 3 h 24 min
+with it.
 
 Not run, and open
 -----------------
 
-* Release 1.1 itself: one clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of a
-  commit with the changed make.
-* C's release run, B's release run, and the project's checks and views of the three
-  revisions in a release make.
+* The kit's extra DRC rules: a release run of over 10,000 cells leaves them out, as
+  the ``drc`` notes of the three runs say. Density was not checked: the block has no
+  metal fill, which is left to the chip (``doc/integration.rst``, Fill and density).
+* ``rtl`` rests 283 (A and B) and 197 (C) of 68,861 compare points on 20,000 random
+  cycles rather than a proof, as its note says.
+* The stricter antenna deck (``make antenna-strict``) is outside ``make signoff`` and
+  was not run again here. It found nothing on A's and B's GDS of the same layouts
+  (``runs/register_read_mend.rst``).
+* ``.ci/run`` was not run on ``dd5585d`` itself. It ran on the clean clone of a later
+  commit that changes the ``T_REFI`` limit's testbench, run records and the README
+  (README, Using it).

@@ -24,3 +24,6 @@ mend_c_first,2026-12-25 23:47,signoff stopped after electrical failed,n/a,n/a,n/
 mend_b_first,2026-12-26 00:14,signoff stopped after electrical failed,n/a,n/a,n/a,0,n/a,n/a,100257
 mend_b,2026-12-26 01:18,signoff,0.067,0.000,0.030,0,0,2362537,100257
 mend_c,2026-12-26 02:14,signoff,0.100,0.000,0.080,0,0,2358319,85695
+release_1_1_a,2026-12-26 06:00,signoff,0.067,0.000,0.086,0,0,2361148,100257
+release_1_1_c,2026-12-26 07:03,signoff,0.100,0.000,0.080,0,0,2358319,85695
+release_1_1_b,2026-12-26 08:12,signoff,0.067,0.000,0.030,0,0,2362537,100257
