@@ -213,6 +213,6 @@ Not run, and open
 * The stricter antenna deck (``make antenna-strict``) is outside ``make signoff`` and
   was not run again here. It found nothing on A's and B's GDS of the same layouts
   (``runs/register_read_mend.rst``).
-* ``.ci/run`` was not run on ``dd5585d`` itself. It ran on the clean clone of a later
-  commit that changes the ``T_REFI`` limit's testbench, run records and the README
-  (README, Using it).
+* ``.ci/run`` was not run on ``dd5585d`` itself. With an empty HOME on a clean clone
+  of the next commit, ``35ead37``, which changes the ``T_REFI`` limit's testbench, a
+  run record and the README, it passed in 43 min 52 s (08:21:35 to 09:05:27 UTC).
